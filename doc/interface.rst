@@ -128,7 +128,7 @@ A source block holds 32 x 32 luma samples of the block to be coded. Payload beat
 Buffers
 ~~~~~~~
 
-There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty, and ``fill_ready`` is 0 until then, so the sender waits until the buffer is released. The buffer is then filling, and it becomes full with its tag when its last payload beat is accepted. The other payload beats are accepted at one beat a cycle.
+There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty, and ``fill_ready`` is 0 until then, so the sender waits until the buffer is released. The buffer is then filling, and it becomes full with its tag two cycles after its last payload beat is accepted, once the last word is written. The other payload beats are accepted at one beat a cycle.
 
 A window buffer is released when a later job moves to the other window buffer (see the job hand-over below). A source buffer is released when the result of the job that used it has been transferred.
 
@@ -172,7 +172,7 @@ Beat 1, table bank and temporal candidate
      - Description
    * - ``[2:0]``
      - ``bank``
-     - Scaling table bank. Its four entries are copied when this beat is transferred.
+     - Scaling table bank. Its four entries are copied one cycle after this beat is transferred.
    * - ``[3]``
      - ``tmvp_valid``
      - The temporal merge candidate is present
@@ -391,7 +391,7 @@ Where several apply, the lowest code is given.
      - ``width`` or ``height`` is not 8, 16, 24 or 32
    * - 3
      - ``BANK``
-     - The named table bank was not valid when beat 1 was transferred
+     - The named table bank was not valid when it was copied
    * - 4
      - ``WINDOW_TAG``
      - After the hand-over, the current window buffer's tag differs from ``window_tag``
@@ -405,7 +405,7 @@ Where several apply, the lowest code is given.
 Registers
 ---------
 
-The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addresses of 32-bit words, and the two low bits are ignored. A write needs both the address and the data: ``s_axil_awready`` and ``s_axil_wready`` are asserted together, in the cycle after both valids are seen, and the write takes effect at that edge. ``s_axil_wstrb`` is ignored, so every write is a whole word. One write and one read may be outstanding at a time, each answered with ``OKAY`` (0). A read of an address not listed returns 0, and a write to it has no effect.
+The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addresses of 32-bit words, and the two low bits are ignored. A write needs both the address and the data: ``s_axil_awready`` and ``s_axil_wready`` are asserted together, in the cycle after both valids are seen, and the write takes effect at that edge. ``s_axil_wstrb`` is ignored, so every write is a whole word. One write and one read may be outstanding at a time, each answered with ``OKAY`` (0). Read data is taken at the edge after the read address is transferred, so a write that takes effect at that same edge is not seen by the read. A read of an address not listed returns 0, and a write to it has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -453,7 +453,7 @@ The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addr
 
 A job is in flight for its bank from the transfer of its beat 1 until the transfer of the last beat of its result.
 
-Software writes a bank while it is idle (its ``BANK_BUSY`` count is 0) or while it is not valid. The order between a table write and a descriptor's beat 1 is free: the job copies the four entries and the valid bit as they stand in the registers at the edge that transfers beat 1, so a write that updates the register at that same edge is not seen by the job, and one that updates it at an earlier edge is. Writes after that edge never reach the job.
+Software writes a bank while it is idle (its ``BANK_BUSY`` count is 0) or while it is not valid. The order between a table write and a descriptor's beat 1 is free: the job copies the four entries and the valid bit as they stand in the registers at the first ``clk_core`` edge after the one that transfers beat 1 (the port is registered). A write that updates the register at that copy edge or later never reaches the job, and one that updates it at an earlier edge does.
 
 For a reference of distance ``td`` (clipped to -128 to 127) scaled to a target distance ``tb`` (also clipped), software writes ``tx = (16384 + (|td| >> 1)) / td`` (integer division truncating toward zero) and ``tb``. An entry with ``td = tb`` leaves a vector unchanged.
 
@@ -500,7 +500,7 @@ A vector ``mv`` is scaled with a table entry ``(tx, tb)`` as in H.265 clauses 8.
 - ``f = clip(-4096, 4095, (tb * tx + 32) >> 6)``
 - ``mv' = clip(-32768, 32767, sign(f * mv) * ((|f * mv| + 127) >> 8))``
 
-The temporal candidate's L0 vector is ``mvcol`` scaled by entry ``entry_tmvp_l0``, and its L1 vector by ``entry_tmvp_l1``, with reference index 0 in both lists. ``pmv_l0`` is ``mvp_l0`` scaled by ``entry_mvp_l0``, and ``pmv_l1`` the same for L1. The entries are those copied at beat 1.
+The temporal candidate's L0 vector is ``mvcol`` scaled by entry ``entry_tmvp_l0``, and its L1 vector by ``entry_tmvp_l1``, with reference index 0 in both lists. ``pmv_l0`` is ``mvp_l0`` scaled by ``entry_mvp_l0``, and ``pmv_l1`` the same for L1. The entries are those copied after beat 1.
 
 Evaluation order
 ~~~~~~~~~~~~~~~~
@@ -542,5 +542,5 @@ Register reset
 
 - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 after edge ``A`` and stay 0 until edge ``B + 2``, counted in ``clk_ctl`` edges. A transfer can take place at edge ``B + 3``. A write or read in progress is dropped without a response.
 - ``BANK_VALID`` and the table read 0.
-- Jobs already past beat 1 complete with the entries they copied. A descriptor whose beat 1 is transferred while ``BANK_VALID`` is 0 for its bank gets status ``BANK``.
+- Jobs that have copied their bank complete with the entries they copied. A descriptor that copies its bank while ``BANK_VALID`` is 0 for that bank gets status ``BANK``.
 - A register reset alone leaves the fill, job and result ports working.
