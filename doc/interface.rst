@@ -298,7 +298,7 @@ goral-bpr holds one running job and takes in the next descriptor beside it. Beat
 
 - the previous job no longer needs the interpolators, so that this job's first window read can follow within 9 cycles
 - the window set that the job needs is present: either the current window buffer holds a set with ``window_tag``, or the other window buffer is full (with any tag)
-- the next source buffer in turn (buffer 0 after reset, then alternating) is full
+- the next source buffer in turn (buffer 0 after reset, then alternating) is full with a block that no earlier job has taken (a taken buffer stays full until it is released after its job's result, and must then be filled again)
 
 The transfer of beat 7 is the hand-over. If the current window buffer does not hold ``window_tag``, the job moves to the other buffer, the previously current buffer is released at that edge, and the other buffer becomes current. A job after a core reset has no current buffer, and takes the full buffer, buffer 0 if both are full. The job takes the next source buffer in turn.
 

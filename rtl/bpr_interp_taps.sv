@@ -1,0 +1,117 @@
+// Taps of the 8-tap luma filter, chosen by a one-hot select, as sixteen shifted
+// terms reduced in carry-save form to four rows. The select is integer (64 on
+// sample 3), quarter, half, three quarter, or newest (64 on sample 7). The four
+// rows add up to the filter result modulo 2^SUM_W.
+module bpr_interp_taps #(
+  parameter int SAMPLE_W = 8,
+  parameter int SUM_W = 16,
+  parameter bit SIGNED_SAMPLES = 1'b0
+) (
+  input  logic [8*SAMPLE_W-1:0] samples,
+  input  logic [4:0] select,
+  output logic [4*SUM_W-1:0] rows
+);
+
+  // Signed samples are made unsigned by inverting the sign bit, which adds
+  // 64 << (SAMPLE_W - 1) to the result because every tap set sums to 64.
+  localparam logic [SUM_W-1:0] SIGN_OFFSET = SIGNED_SAMPLES ? SUM_W'(-(64 << (SAMPLE_W - 1))) : '0;
+
+  // A negative digit d is applied as d * ~x, which is d * (2^SAMPLE_W - 1) too
+  // large. The negative digits of every fractional tap set add up to 24, so the
+  // correction is 24 - (24 << SAMPLE_W) for a fractional phase. It goes into
+  // bits of terms 0, 5 and 8 that no sample reaches.
+  localparam logic [SUM_W-1:0] FRACTION_OFFSET = SIGN_OFFSET - SUM_W'(24 << SAMPLE_W);
+
+  logic integer_tap;
+  logic quarter;
+  logic half;
+  logic three_quarter;
+  logic newest_tap;
+  logic fraction;
+
+  logic [SUM_W-1:0] sample [8];
+  logic [SUM_W-1:0] inverse [8];
+  logic [SUM_W-1:0] term [16];
+
+  logic [SUM_W-1:0] level1 [11];
+  logic [SUM_W-1:0] level2 [8];
+  logic [SUM_W-1:0] level3 [6];
+  logic [SUM_W-1:0] level4 [4];
+
+  assign integer_tap = select[0];
+  assign quarter = select[1];
+  assign half = select[2];
+  assign three_quarter = select[3];
+  assign newest_tap = select[4];
+  assign fraction = quarter | half | three_quarter;
+
+  // Samples and their inverses, SAMPLE_W bits wide
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      sample[k] = SUM_W'(samples[k*SAMPLE_W +: SAMPLE_W]);
+      if (SIGNED_SAMPLES) begin
+        sample[k][SAMPLE_W-1] = !samples[k*SAMPLE_W+SAMPLE_W-1];
+      end
+      inverse[k] = '0;
+      inverse[k][SAMPLE_W-1:0] = ~sample[k][SAMPLE_W-1:0];
+    end
+  end
+
+  // Terms by tap, for quarter, half and three quarter:
+  // -1 -1 0 | 4 4 1 | -10 -11 -5 | 58 40 17 | 17 40 58 | -5 -11 -10 | 1 4 4 | 0 -1 -1
+  always_comb begin
+    term[0] = {SUM_W{quarter | half}} & inverse[0];
+    term[0][SUM_W-1:SAMPLE_W] = fraction ? FRACTION_OFFSET[SUM_W-1:SAMPLE_W] : SIGN_OFFSET[SUM_W-1:SAMPLE_W];
+
+    term[1] = ({SUM_W{quarter | half}} & (sample[1] << 2)) | ({SUM_W{three_quarter}} & sample[1]);
+
+    term[2] = ({SUM_W{quarter | half}} & (inverse[2] << 3)) | ({SUM_W{three_quarter}} & (inverse[2] << 2));
+    term[3] = ({SUM_W{quarter | half}} & (inverse[2] << 1)) | ({SUM_W{three_quarter}} & inverse[2]);
+    term[4] = {SUM_W{half}} & inverse[2];
+
+    term[5] = ({SUM_W{integer_tap | quarter}} & (sample[3] << 6)) | ({SUM_W{half}} & (sample[3] << 5)) | ({SUM_W{three_quarter}} & (sample[3] << 4));
+    term[5][3:2] = {fraction, fraction};
+    term[6] = ({SUM_W{quarter}} & (inverse[3] << 3)) | ({SUM_W{half}} & (sample[3] << 3)) | ({SUM_W{three_quarter}} & sample[3]);
+    term[7] = {SUM_W{quarter}} & (sample[3] << 1);
+
+    term[8] = ({SUM_W{quarter}} & (sample[4] << 4)) | ({SUM_W{half}} & (sample[4] << 5)) | ({SUM_W{three_quarter}} & (sample[4] << 6));
+    term[8][3:2] = {fraction, fraction};
+    term[9] = ({SUM_W{quarter}} & sample[4]) | ({SUM_W{half}} & (sample[4] << 3)) | ({SUM_W{three_quarter}} & (inverse[4] << 3));
+    term[10] = {SUM_W{three_quarter}} & (sample[4] << 1);
+
+    term[11] = ({SUM_W{quarter}} & (inverse[5] << 2)) | ({SUM_W{half | three_quarter}} & (inverse[5] << 3));
+    term[12] = ({SUM_W{quarter}} & inverse[5]) | ({SUM_W{half | three_quarter}} & (inverse[5] << 1));
+    term[13] = {SUM_W{half}} & inverse[5];
+
+    term[14] = ({SUM_W{quarter}} & sample[6]) | ({SUM_W{half | three_quarter}} & (sample[6] << 2));
+
+    term[15] = ({SUM_W{half | three_quarter}} & inverse[7]) | ({SUM_W{newest_tap}} & (sample[7] << 6));
+  end
+
+  // Sixteen terms to four rows
+  for (genvar g = 0; g < 5; g++) begin : g_level1
+    bpr_interp_csa #(.W(SUM_W)) csa (.a(term[3*g]), .b(term[3*g+1]), .c(term[3*g+2]), .sum(level1[2*g]), .carry(level1[2*g+1]));
+  end
+  assign level1[10] = term[15];
+
+  for (genvar g = 0; g < 3; g++) begin : g_level2
+    bpr_interp_csa #(.W(SUM_W)) csa (.a(level1[3*g]), .b(level1[3*g+1]), .c(level1[3*g+2]), .sum(level2[2*g]), .carry(level2[2*g+1]));
+  end
+  assign level2[6] = level1[9];
+  assign level2[7] = level1[10];
+
+  for (genvar g = 0; g < 2; g++) begin : g_level3
+    bpr_interp_csa #(.W(SUM_W)) csa (.a(level2[3*g]), .b(level2[3*g+1]), .c(level2[3*g+2]), .sum(level3[2*g]), .carry(level3[2*g+1]));
+  end
+  assign level3[4] = level2[6];
+  assign level3[5] = level2[7];
+
+  for (genvar g = 0; g < 2; g++) begin : g_level4
+    bpr_interp_csa #(.W(SUM_W)) csa (.a(level3[3*g]), .b(level3[3*g+1]), .c(level3[3*g+2]), .sum(level4[2*g]), .carry(level4[2*g+1]));
+  end
+
+  for (genvar r = 0; r < 4; r++) begin : g_rows
+    assign rows[SUM_W*r +: SUM_W] = level4[r];
+  end
+
+endmodule
