@@ -4,12 +4,12 @@
     "rtl/bpr_pkg.sv",
     "rtl/bpr_clock_gate.sv",
     "rtl/bpr_cost.sv",
+    "rtl/bpr_cost_compress.sv",
     "rtl/bpr_cost_hadamard.sv",
     "rtl/bpr_cost_satd.sv",
     "rtl/bpr_decide.sv",
     "rtl/bpr_fill.sv",
     "rtl/bpr_interp.sv",
-    "rtl/bpr_interp_csa.sv",
     "rtl/bpr_interp_hfilter.sv",
     "rtl/bpr_interp_taps.sv",
     "rtl/bpr_interp_vfilter.sv",
@@ -18,6 +18,7 @@
     "rtl/bpr_reset_pipe.sv",
     "rtl/bpr_result.sv",
     "rtl/bpr_scale.sv",
+    "rtl/bpr_scale_multiply.sv",
     "rtl/bpr_seq.sv",
     "rtl/bpr_seq_rate.sv",
     "rtl/bpr_seq_support.sv",

@@ -451,7 +451,7 @@ The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addr
      - 0
      - Scaling entry ``e`` (0 to 3) of bank ``b`` (0 to 7): ``tx`` at ``[15:0]``, ``tb`` at ``[23:16]``, both signed
 
-A job is in flight for its bank from the transfer of its beat 1 until the transfer of the last beat of its result.
+Every descriptor, including one that gets an error result, is in flight for its bank from its bank copy until the transfer of the last beat of its result. The counters change one cycle after the transfer that moves them, because the ports are registered.
 
 Software writes a bank while it is idle (its ``BANK_BUSY`` count is 0) or while it is not valid. The order between a table write and a descriptor's beat 1 is free: the job copies the four entries and the valid bit as they stand in the registers at the first ``clk_core`` edge after the one that transfers beat 1 (the port is registered). A write that updates the register at that copy edge or later never reaches the job, and one that updates it at an earlier edge does.
 

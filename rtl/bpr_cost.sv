@@ -153,7 +153,8 @@ module bpr_cost
   );
 
   // Rate term, lambda * rate by radix-4 digits from the bottom, one digit a cycle with the sum
-  // shifted right. The four steps end well before the first tile does.
+  // shifted right. Of the bits shifted out only product bit 7 is kept, for the rounding, and it
+  // comes from the last step. The four steps end well before the first tile does.
   logic        rate_clock;
   logic [2:0]  rate_steps;
   logic        rate_busy;
@@ -165,7 +166,7 @@ module bpr_cost
   logic [17:0] rate_multiple;
   logic [17:0] rate_step;
   logic [15:0] product_high;
-  logic [7:0]  product_low;
+  logic        product_round;
 
   assign rate_busy = rate_steps != 3'd0;
   assign tag_lambda = pred_tag[TAG_LAMBDA_LSB +: TAG_LAMBDA_W];
@@ -209,7 +210,7 @@ module bpr_cost
     end else begin
       rate_digits <= {2'd0, rate_digits[7:2]};
       product_high <= rate_step[17:2];
-      product_low <= {rate_step[1:0], product_low[7:2]};
+      product_round <= rate_step[1];
     end
   end
 
@@ -226,7 +227,7 @@ module bpr_cost
   );
 
   always_ff @(posedge hold_clock) begin
-    rate_term <= product_high + 16'(product_low[7]);
+    rate_term <= product_high + 16'(product_round);
   end
 
   // Evaluation sum, started from the rate term

@@ -10,6 +10,15 @@ module bpr_interp_hfilter (
 
   localparam int W = 16;
 
+  // Carry-save addition of three rows, carry row first
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c);
+    logic [W-1:0] sum_bits;
+    logic [W-2:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]);
+    return {carry_bits, 1'b0, sum_bits};
+  endfunction
+
   logic [4*W-1:0] tap_rows;
   logic [W-1:0] partial;
   logic [W-1:0] carry;
@@ -28,7 +37,7 @@ module bpr_interp_hfilter (
   );
 
   // First cycle, down to three rows
-  bpr_interp_csa #(.W(W)) first (.a(tap_rows[0 +: W]), .b(tap_rows[W +: W]), .c(tap_rows[2*W +: W]), .sum(partial), .carry(carry));
+  assign {carry, partial} = compress(tap_rows[0 +: W], tap_rows[W +: W], tap_rows[2*W +: W]);
 
   always_ff @(posedge clk) begin
     rows[0] <= partial;
@@ -37,7 +46,7 @@ module bpr_interp_hfilter (
   end
 
   // Second cycle
-  bpr_interp_csa #(.W(W)) last (.a(rows[0]), .b(rows[1]), .c(rows[2]), .sum(last_partial), .carry(last_carry));
+  assign {last_carry, last_partial} = compress(rows[0], rows[1], rows[2]);
 
   assign sum = last_partial + last_carry;
 

@@ -22,6 +22,15 @@ module bpr_interp_taps #(
   // bits of terms 0, 5 and 8 that no sample reaches.
   localparam logic [SUM_W-1:0] FRACTION_OFFSET = SIGN_OFFSET - SUM_W'(24 << SAMPLE_W);
 
+  // Carry-save addition of three rows, carry row first
+  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b, input logic [SUM_W-1:0] c);
+    logic [SUM_W-1:0] sum_bits;
+    logic [SUM_W-2:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a[SUM_W-2:0] & b[SUM_W-2:0]) | (a[SUM_W-2:0] & c[SUM_W-2:0]) | (b[SUM_W-2:0] & c[SUM_W-2:0]);
+    return {carry_bits, 1'b0, sum_bits};
+  endfunction
+
   logic integer_tap;
   logic quarter;
   logic half;
@@ -89,25 +98,27 @@ module bpr_interp_taps #(
   end
 
   // Sixteen terms to four rows
-  for (genvar g = 0; g < 5; g++) begin : g_level1
-    bpr_interp_csa #(.W(SUM_W)) csa (.a(term[3*g]), .b(term[3*g+1]), .c(term[3*g+2]), .sum(level1[2*g]), .carry(level1[2*g+1]));
-  end
-  assign level1[10] = term[15];
+  always_comb begin
+    for (int g = 0; g < 5; g++) begin
+      {level1[2*g+1], level1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2]);
+    end
+    level1[10] = term[15];
 
-  for (genvar g = 0; g < 3; g++) begin : g_level2
-    bpr_interp_csa #(.W(SUM_W)) csa (.a(level1[3*g]), .b(level1[3*g+1]), .c(level1[3*g+2]), .sum(level2[2*g]), .carry(level2[2*g+1]));
-  end
-  assign level2[6] = level1[9];
-  assign level2[7] = level1[10];
+    for (int g = 0; g < 3; g++) begin
+      {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
 
-  for (genvar g = 0; g < 2; g++) begin : g_level3
-    bpr_interp_csa #(.W(SUM_W)) csa (.a(level2[3*g]), .b(level2[3*g+1]), .c(level2[3*g+2]), .sum(level3[2*g]), .carry(level3[2*g+1]));
-  end
-  assign level3[4] = level2[6];
-  assign level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
 
-  for (genvar g = 0; g < 2; g++) begin : g_level4
-    bpr_interp_csa #(.W(SUM_W)) csa (.a(level3[3*g]), .b(level3[3*g+1]), .c(level3[3*g+2]), .sum(level4[2*g]), .carry(level4[2*g+1]));
+    for (int g = 0; g < 2; g++) begin
+      {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    end
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_rows

@@ -17,6 +17,15 @@ module bpr_interp_vfilter
 
   localparam int W = PRED_W + 6;
 
+  // Carry-save addition of three rows, carry row first
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c);
+    logic [W-1:0] sum_bits;
+    logic [W-2:0] carry_bits;
+    sum_bits = a ^ b ^ c;
+    carry_bits = (a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]);
+    return {carry_bits, 1'b0, sum_bits};
+  endfunction
+
   logic [4*W-1:0] tap_rows;
   logic [W-1:0] rows [4];
   logic [W-1:0] partial;
@@ -45,8 +54,8 @@ module bpr_interp_vfilter
   end
 
   // Second cycle, two rows and the carry out of bit 5
-  bpr_interp_csa #(.W(W)) first (.a(rows[0]), .b(rows[1]), .c(rows[2]), .sum(partial), .carry(carry));
-  bpr_interp_csa #(.W(W)) last (.a(partial), .b(carry), .c(rows[3]), .sum(last_partial), .carry(last_carry));
+  assign {carry, partial} = compress(rows[0], rows[1], rows[2]);
+  assign {last_carry, last_partial} = compress(partial, carry, rows[3]);
 
   assign low_carry_next = ({1'b0, last_partial[5:0]} + {1'b0, last_carry[5:0]}) > 7'd63;
 
@@ -56,7 +65,7 @@ module bpr_interp_vfilter
     low_carry <= low_carry_next;
   end
 
-  // Third cycle
+  // Third cycle, the carry goes in as the adder's carry input
   assign result = upper_partial + upper_carry + PRED_W'(low_carry);
 
 endmodule
