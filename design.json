@@ -89,7 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "flow/flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,11 @@
+# Synthesis settings
+export SYNTH_HDL_FRONTEND = slang
+
+# Units keep their names for reports, floorplan queries and scan.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The stock adder map and Yosys's own ABC pass map arithmetic slowly on ASAP7 at this size, so both
+# are left out.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
