@@ -85,7 +85,7 @@ flow-checks: $(RESULTS)/3_3_place_gp.odb
 
 # Continuous integration: the bench, the flow through global placement and the plan
 ci:
-	signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage -j 8
 	$(MAKE) place-global flow-checks NUM_CORES=8
 	signoff run signoff/goral_bpr.toml --early $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-plan check-plan-fault

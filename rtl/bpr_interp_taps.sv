@@ -1,15 +1,16 @@
 // Taps of the 8-tap luma filter, chosen by a one-hot select, as sixteen shifted
-// terms reduced in carry-save form to four rows. The select is integer (64 on
-// sample 3), quarter, half, three quarter, or newest (64 on sample 7). The four
-// rows add up to the filter result modulo 2^SUM_W.
+// terms reduced by 4:2 compressors to ROWS carry-save rows (4 or 2). The select
+// is integer (64 on sample 3), quarter, half, three quarter, or newest (64 on
+// sample 7). The rows add up to the filter result modulo 2^SUM_W.
 module bpr_interp_taps #(
   parameter int SAMPLE_W = 8,
   parameter int SUM_W = 16,
-  parameter bit SIGNED_SAMPLES = 1'b0
+  parameter bit SIGNED_SAMPLES = 1'b0,
+  parameter int ROWS = 4
 ) (
   input  logic [8*SAMPLE_W-1:0] samples,
   input  logic [4:0] select,
-  output logic [4*SUM_W-1:0] rows
+  output logic [ROWS*SUM_W-1:0] rows
 );
 
   // Signed samples are made unsigned by inverting the sign bit, which adds
@@ -22,13 +23,18 @@ module bpr_interp_taps #(
   // bits of terms 0, 5 and 8 that no sample reaches.
   localparam logic [SUM_W-1:0] FRACTION_OFFSET = SIGN_OFFSET - SUM_W'(24 << SAMPLE_W);
 
-  // Carry-save addition of three rows, carry row first
-  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b, input logic [SUM_W-1:0] c);
+  // 4:2 compressor on whole rows, carry row first. The inner carry of each bit
+  // goes to the next bit and does not depend on that bit's carry in.
+  function automatic logic [2*SUM_W-1:0] compress(input logic [SUM_W-1:0] a, input logic [SUM_W-1:0] b, input logic [SUM_W-1:0] c, input logic [SUM_W-1:0] d);
+    logic [SUM_W-1:0] three;
+    logic [SUM_W-1:0] inner;
     logic [SUM_W-1:0] sum_bits;
-    logic [SUM_W-2:0] carry_bits;
-    sum_bits = a ^ b ^ c;
-    carry_bits = (a[SUM_W-2:0] & b[SUM_W-2:0]) | (a[SUM_W-2:0] & c[SUM_W-2:0]) | (b[SUM_W-2:0] & c[SUM_W-2:0]);
-    return {carry_bits, 1'b0, sum_bits};
+    logic [SUM_W-1:0] carry_bits;
+    three = a ^ b ^ c;
+    inner = {(a[SUM_W-2:0] & b[SUM_W-2:0]) | (a[SUM_W-2:0] & c[SUM_W-2:0]) | (b[SUM_W-2:0] & c[SUM_W-2:0]), 1'b0};
+    sum_bits = three ^ d ^ inner;
+    carry_bits = {(three[SUM_W-2:0] & d[SUM_W-2:0]) | (three[SUM_W-2:0] & inner[SUM_W-2:0]) | (d[SUM_W-2:0] & inner[SUM_W-2:0]), 1'b0};
+    return {carry_bits, sum_bits};
   endfunction
 
   logic integer_tap;
@@ -42,10 +48,8 @@ module bpr_interp_taps #(
   logic [SUM_W-1:0] inverse [8];
   logic [SUM_W-1:0] term [16];
 
-  logic [SUM_W-1:0] level1 [11];
-  logic [SUM_W-1:0] level2 [8];
-  logic [SUM_W-1:0] level3 [6];
-  logic [SUM_W-1:0] level4 [4];
+  logic [SUM_W-1:0] level1 [8];
+  logic [SUM_W-1:0] level2 [4];
 
   assign integer_tap = select[0];
   assign quarter = select[1];
@@ -97,32 +101,20 @@ module bpr_interp_taps #(
     term[15] = ({SUM_W{half | three_quarter}} & inverse[7]) | ({SUM_W{newest_tap}} & (sample[7] << 6));
   end
 
-  // Sixteen terms to four rows
+  // Sixteen terms to eight, four and, where asked, two rows
   always_comb begin
-    for (int g = 0; g < 5; g++) begin
-      {level1[2*g+1], level1[2*g]} = compress(term[3*g], term[3*g+1], term[3*g+2]);
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g+1], level1[2*g]} = compress(term[4*g], term[4*g+1], term[4*g+2], term[4*g+3]);
     end
-    level1[10] = term[15];
-
-    for (int g = 0; g < 3; g++) begin
-      {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
-    end
-    level2[6] = level1[9];
-    level2[7] = level1[10];
-
     for (int g = 0; g < 2; g++) begin
-      {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-
-    for (int g = 0; g < 2; g++) begin
-      {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+      {level2[2*g+1], level2[2*g]} = compress(level1[4*g], level1[4*g+1], level1[4*g+2], level1[4*g+3]);
     end
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_rows
-    assign rows[SUM_W*r +: SUM_W] = level4[r];
+  if (ROWS == 2) begin : g_two_rows
+    assign rows = compress(level2[0], level2[1], level2[2], level2[3]);
+  end else begin : g_four_rows
+    assign rows = {level2[3], level2[2], level2[1], level2[0]};
   end
 
 endmodule

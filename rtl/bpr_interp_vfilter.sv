@@ -17,19 +17,21 @@ module bpr_interp_vfilter
 
   localparam int W = PRED_W + 6;
 
-  // Carry-save addition of three rows, carry row first
-  function automatic logic [2*W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c);
+  // 4:2 compressor on whole rows, carry row first
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b, input logic [W-1:0] c, input logic [W-1:0] d);
+    logic [W-1:0] three;
+    logic [W-1:0] inner;
     logic [W-1:0] sum_bits;
-    logic [W-2:0] carry_bits;
-    sum_bits = a ^ b ^ c;
-    carry_bits = (a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]);
-    return {carry_bits, 1'b0, sum_bits};
+    logic [W-1:0] carry_bits;
+    three = a ^ b ^ c;
+    inner = {(a[W-2:0] & b[W-2:0]) | (a[W-2:0] & c[W-2:0]) | (b[W-2:0] & c[W-2:0]), 1'b0};
+    sum_bits = three ^ d ^ inner;
+    carry_bits = {(three[W-2:0] & d[W-2:0]) | (three[W-2:0] & inner[W-2:0]) | (d[W-2:0] & inner[W-2:0]), 1'b0};
+    return {carry_bits, sum_bits};
   endfunction
 
   logic [4*W-1:0] tap_rows;
   logic [W-1:0] rows [4];
-  logic [W-1:0] partial;
-  logic [W-1:0] carry;
   logic [W-1:0] last_partial;
   logic [W-1:0] last_carry;
   logic low_carry_next;
@@ -40,7 +42,8 @@ module bpr_interp_vfilter
   bpr_interp_taps #(
     .SAMPLE_W(16),
     .SUM_W(W),
-    .SIGNED_SAMPLES(1'b1)
+    .SIGNED_SAMPLES(1'b1),
+    .ROWS(4)
   ) taps (
     .samples(samples),
     .select(select),
@@ -54,8 +57,7 @@ module bpr_interp_vfilter
   end
 
   // Second cycle, two rows and the carry out of bit 5
-  assign {carry, partial} = compress(rows[0], rows[1], rows[2]);
-  assign {last_carry, last_partial} = compress(partial, carry, rows[3]);
+  assign {last_carry, last_partial} = compress(rows[0], rows[1], rows[2], rows[3]);
 
   assign low_carry_next = ({1'b0, last_partial[5:0]} + {1'b0, last_carry[5:0]}) > 7'd63;
 
