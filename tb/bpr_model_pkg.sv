@@ -341,6 +341,11 @@ package bpr_model_pkg;
     int evaluations;
     string summary;
 
+    // Best position of each list, whether or not the mode uses it
+    bit list_found [2];
+    int best_x [2];
+    int best_y [2];
+
     function void format_error(int tag, int code);
       status = code;
       beat[0] = '0;
@@ -729,6 +734,11 @@ package bpr_model_pkg;
         return result;
       end
 
+      for (int list = 0; list < 2; list++) begin
+        result.list_found[list] = list_found[list];
+        result.best_x[list] = best_x[list];
+        result.best_y[list] = best_y[list];
+      end
       result.status = STATUS_OK;
       result.beat[0] = '0;
       result.beat[0][7:0] = 8'(KIND_RESULT);

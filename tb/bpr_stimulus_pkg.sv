@@ -170,6 +170,42 @@ package bpr_stimulus_pkg;
     return data;
   endfunction
 
+  // Residual sign patterns of one 8x8 tile that give the largest transform sums.
+  // Walsh rows and columns concentrate every coefficient in one row or one
+  // column of the transform, and the Hadamard matrix itself spreads them flat.
+  function automatic int walsh(int index, int position);
+    return ($countones(index & position) % 2 == 0) ? 1 : -1;
+  endfunction
+
+  function automatic int tile_sign(int kind, int line, int row, int column);
+    int pattern [8];
+    int flip_row;
+    int flip_column;
+    pattern = '{1, 1, 1, -1, 1, 1, -1, 1};
+    flip_row = row == line ? -1 : 1;
+    flip_column = column == line ? -1 : 1;
+    case (kind)
+      0: return 1;
+      1: return -1;
+      2: return pattern[row];
+      3: return pattern[column];
+      4: return -pattern[row];
+      5: return -pattern[column];
+      6: return walsh(row, column);
+      7: return -walsh(row, column);
+      8: return flip_row;
+      9: return flip_column;
+      10: return walsh(line, row) * pattern[(column + line) % 8];
+      11: return pattern[(row + line) % 8] * walsh(line, column);
+      12: return walsh(line, row) * (column == 7 - line ? -1 : 1);
+      13: return (row == 7 - line ? -1 : 1) * walsh(line, column);
+      14: return flip_row * flip_column;
+      default: return -walsh(row ^ line, column);
+    endcase
+  endfunction
+
+  localparam int TILE_KINDS = 16;
+
   // Source blocks and descriptors around one window set
   class bpr_job_maker;
     bpr_random random;
@@ -513,6 +549,145 @@ package bpr_stimulus_pkg;
           block.sample[y][x] = 8'(random.range(0, 255));
       queue_source(block);
       queue_job(job);
+    endfunction
+
+    // Centre of one list for an edge job, and the step of one sample toward
+    // the side (0 top, 1 bottom, 2 left, 3 right). Placement 0 is one sample
+    // past the last centre whose edge-side half positions stay in the window,
+    // 1 is that last centre, 2 keeps the whole refinement inside, and 3 does the
+    // same with a reference outside the window set.
+    function void edge_centre(int side, int placement, int width, int height, output int x, output int y,
+                              output int step_x, output int step_y);
+      x = random.range(8, 56 - width);
+      y = random.range(8, 56 - height);
+      step_x = side == 2 ? -1 : side == 3 ? 1 : 0;
+      step_y = side == 0 ? -1 : side == 1 ? 1 : 0;
+      if (placement < 2) begin
+        case (side)
+          0: y = 4 - (placement == 0 ? 1 : 0);
+          1: y = 60 - height + (placement == 0 ? 1 : 0);
+          2: x = 4 - (placement == 0 ? 1 : 0);
+          default: x = 60 - width + (placement == 0 ? 1 : 0);
+        endcase
+      end
+    endfunction
+
+    // Both lists near window edges. The source is list 0's field one sample
+    // past its centre toward its side, and list 1's field gets the same block
+    // one sample past its own centre, so each list's edge-side positions would
+    // win. Reference 2 is outside the window set (see start).
+    function bpr_descriptor edge_job(int width, int height, int side [2], int placement [2],
+                                     output bpr_window_set window, output bpr_source_block block);
+      int offset_x;
+      int offset_y;
+      window = new_window();
+      block = new_source();
+      offset_x = random.range(8, 56 - width);
+      offset_y = random.range(8, 56 - height);
+      maker.start(new_job_tag(), window, block.tag, width, height, offset_x, offset_y);
+      maker.job.lambda = random.range(0, 48);
+      maker.job.tmvp_valid = 0;
+      for (int slot = 0; slot < 4; slot++)
+        maker.no_spatial(slot);
+
+      for (int list = 0; list < 2; list++) begin
+        int x;
+        int y;
+        int step_x;
+        int step_y;
+        int centre_x;
+        int centre_y;
+        edge_centre(side[list], placement[list], width, height, x, y, step_x, step_y);
+        centre_x = 4 * (x - offset_x);
+        centre_y = 4 * (y - offset_y);
+        maker.job.reference[list] = placement[list] == 3 ? 2 : 0;
+        maker.job.mv_x[list] = centre_x + random.range(0, 3);
+        maker.job.mv_y[list] = centre_y + random.range(0, 3);
+        maker.job.mvp_x[list] = centre_x + random.range(-6, 6);
+        maker.job.mvp_y[list] = centre_y + random.range(-6, 6);
+        maker.job.entry_mvp[list] = random.range(0, 1);
+        for (int row = 0; row < height; row++) begin
+          for (int column = 0; column < width; column++) begin
+            if (list == 0)
+              block.sample[row][column] = window.sample[0][y + step_y + row][x + step_x + column];
+            else
+              window.sample[2][y + step_y + row][x + step_x + column] = block.sample[row][column];
+          end
+        end
+
+        // A merge candidate of this list alone on its edge-side half position
+        maker.spatial(list, list + 1, list + 1, 0, 0, centre_x + 2 * step_x, centre_y + 2 * step_y,
+                      centre_x + 2 * step_x, centre_y + 2 * step_y);
+      end
+      queue_window(window);
+      queue_source(block);
+      queue_job(maker.job);
+      return maker.take();
+    endfunction
+
+    // Residuals of +255 and -255 only: the source is 0 or 255, and each list's
+    // centre reads the complement at an integer position in a window corner,
+    // where every half and quarter position is unavailable. The sixteen tiles
+    // of a 32 x 32 block take the patterns from first_kind on.
+    function bpr_descriptor saturated_job(int first_kind, int corner [2], bit merge_l0, bit merge_bi, bit temporal_l1);
+      bpr_window_set window;
+      bpr_source_block block;
+      int corner_x [2];
+      int corner_y [2];
+      int index;
+      window = new_window();
+      block = new_source();
+      maker.start(new_job_tag(), window, block.tag, 32, 32, 0, 0);
+      maker.job.lambda = random.range(0, 512);
+      maker.job.bank = random.range(0, 5);
+
+      for (int tile = 0; tile < 16; tile++) begin
+        int kind;
+        int line;
+        kind = (first_kind + tile) % TILE_KINDS;
+        line = random.range(0, 7);
+        for (int row = 0; row < 8; row++)
+          for (int column = 0; column < 8; column++)
+            block.sample[8 * (tile / 4) + row][8 * (tile % 4) + column] =
+              tile_sign(kind, line, row, column) > 0 ? 8'd255 : 8'd0;
+      end
+
+      for (int list = 0; list < 2; list++) begin
+        corner_x[list] = 32 * (corner[list] % 2);
+        corner_y[list] = 32 * (corner[list] / 2);
+        for (int row = 0; row < 32; row++)
+          for (int column = 0; column < 32; column++)
+            window.sample[2 * list][corner_y[list] + row][corner_x[list] + column] = 8'd255 - block.sample[row][column];
+        maker.job.reference[list] = 0;
+        maker.job.mv_x[list] = 4 * corner_x[list];
+        maker.job.mv_y[list] = 4 * corner_y[list];
+        maker.job.mvp_x[list] = 4 * corner_x[list] + random.range(-40, 40);
+        maker.job.mvp_y[list] = 4 * corner_y[list] + random.range(-40, 40);
+        maker.job.entry_mvp[list] = random.range(0, 1);
+      end
+
+      // Merge candidates on the same centres, list 1 alone always
+      maker.job.tmvp_valid = temporal_l1;
+      maker.job.tmvp_index = 4;
+      maker.job.tmvp_direction = 2;
+      maker.job.entry_tmvp[0] = 0;
+      maker.job.entry_tmvp[1] = 0;
+      maker.job.mvcol_x = 4 * corner_x[1];
+      maker.job.mvcol_y = 4 * corner_y[1];
+      for (int slot = 0; slot < 4; slot++)
+        maker.no_spatial(slot);
+      maker.spatial(0, 0, 2, 0, 0, 0, 0, 4 * corner_x[1], 4 * corner_y[1]);
+      index = 1;
+      if (merge_l0) begin
+        maker.spatial(index, index, 1, 0, 0, 4 * corner_x[0], 4 * corner_y[0], 0, 0);
+        index++;
+      end
+      if (merge_bi)
+        maker.spatial(index, index, 3, 0, 0, 4 * corner_x[0], 4 * corner_y[0], 4 * corner_x[1], 4 * corner_y[1]);
+      queue_window(window);
+      queue_source(block);
+      queue_job(maker.job);
+      return maker.take();
     endfunction
   endclass
 

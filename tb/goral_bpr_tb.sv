@@ -852,6 +852,50 @@ module goral_bpr_tb;
       fail(message);
   endfunction
 
+  // Whether the model puts a list's best position on the side of its edge.
+  // Where the edge-side positions are out of the window, the list's field is
+  // first moved one sample away from the edge (repeating the edge row or
+  // column), with the centre and predictor, so that they come in.
+  function automatic bit edge_side_wins(bpr_descriptor job, bpr_window_set window, bpr_source_block block,
+                                        int list, int side, bit move);
+    bpr_model check;
+    bpr_window_data moved;
+    bpr_descriptor trial;
+    bpr_result result;
+    int step_x;
+    int step_y;
+    int toward;
+    step_x = side == 2 ? -1 : side == 3 ? 1 : 0;
+    step_y = side == 0 ? -1 : side == 1 ? 1 : 0;
+    trial = job.copy();
+    moved = new();
+    for (int field = 0; field < 4; field++)
+      for (int y = 0; y < moved.size; y++)
+        for (int x = 0; x < moved.size; x++)
+          moved.sample[field][y][x] = window.sample[field][y][x];
+    if (move) begin
+      for (int y = 0; y < moved.size; y++)
+        for (int x = 0; x < moved.size; x++)
+          moved.sample[2 * list][y][x] = window.sample[2 * list][clip(0, 63, y + step_y)][clip(0, 63, x + step_x)];
+      trial.mv_x[list] -= 4 * step_x;
+      trial.mv_y[list] -= 4 * step_y;
+      trial.mvp_x[list] -= 4 * step_x;
+      trial.mvp_y[list] -= 4 * step_y;
+    end
+    check = new();
+    check.window = moved;
+    check.source = block;
+    for (int entry = 0; entry < 4; entry++) begin
+      check.tx[entry] = port.table_tx[job.bank][entry];
+      check.tb[entry] = port.table_tb[job.bank][entry];
+    end
+    result = check.evaluate(trial, 1, 1, 1);
+    if (result.status != STATUS_OK || !result.list_found[list])
+      return 0;
+    toward = (result.best_x[list] - (trial.mv_x[list] & ~3)) * step_x + (result.best_y[list] - (trial.mv_y[list] & ~3)) * step_y;
+    return toward > 0;
+  endfunction
+
   //--------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------
@@ -966,6 +1010,38 @@ module goral_bpr_tb;
       end
     end
 
+    // Refinement near the window edges. Each row of the plan gives the side
+    // and placement of list 0, then of list 1 (see edge_centre). The content
+    // is such that every list's edge-side positions would win if they were in.
+    // Where both lists face the same side, a fault that applies one list's
+    // availability to the other changes the result.
+    begin
+      int plan [20][4];
+      plan = '{'{0, 0, 0, 1}, '{0, 1, 0, 0}, '{1, 0, 1, 1}, '{1, 1, 1, 0},
+               '{2, 0, 2, 1}, '{2, 1, 2, 0}, '{3, 0, 3, 1}, '{3, 1, 3, 0},
+               '{0, 2, 0, 0}, '{0, 0, 0, 2}, '{1, 2, 1, 0}, '{1, 0, 1, 2},
+               '{2, 2, 2, 0}, '{3, 0, 3, 2}, '{0, 0, 1, 0}, '{2, 1, 3, 1},
+               '{0, 0, 2, 0}, '{3, 0, 1, 1}, '{1, 2, 1, 3}, '{0, 3, 0, 1}};
+      for (int j = 0; j < 20; j++) begin
+        int side [2];
+        int placement [2];
+        int width;
+        int height;
+        bpr_source_block block;
+        side[0] = plan[j][0];
+        placement[0] = plan[j][1];
+        side[1] = plan[j][2];
+        placement[1] = plan[j][3];
+        width = j < 8 && side[0] >= 2 ? 32 : sizes[stimulus_random.range(0, 3)];
+        height = j < 8 && side[0] < 2 ? 32 : sizes[stimulus_random.range(0, 3)];
+        job = traffic.edge_job(width, height, side, placement, window, block);
+        for (int list = 0; list < 2; list++)
+          if (placement[list] < 3)
+            require(edge_side_wins(job, window, block, list, side[list], placement[list] == 0),
+                    $sformatf("edge job %0d: list %0d would not take a position toward side %0d", job.tag, list, side[list]));
+      end
+    end
+
     // References outside the windowed fields, then no candidate at all
     window = traffic.new_window();
     traffic.queue_window(window);
@@ -1038,9 +1114,21 @@ module goral_bpr_tb;
         traffic.queue_job(traffic.maker.take());
       end
     end
+    run_saturated();
     run_scaler_extremes();
     wait_results(traffic.jobs_sent);
     check_counters();
+  endtask
+
+  // Residuals of +/-255 in every tile, on both cost engines: list 1's centre
+  // and list 1 merge candidates go to engine 1, the rest to engine 0
+  task automatic run_saturated();
+    for (int j = 0; j < 6; j++) begin
+      int corner [2];
+      corner[0] = j % 4;
+      corner[1] = (j + 1 + j / 4) % 4;
+      void'(traffic.saturated_job(3 * j, corner, j % 2 == 0, j % 3 == 0, j % 3 == 1));
+    end
   endtask
 
   // Distances at the ends of their ranges: tx from td = 1, -1, 127 and -128,
@@ -1411,6 +1499,82 @@ module goral_bpr_tb;
     res_ready_percent = 100;
     axi_read('h00C, data);
     require(data == 7, $sformatf("JOBS_DONE read %0d after seven results", data));
+    check_counters();
+    reset_window_choice();
+  endtask
+
+  // Window buffer of the first job after a core reset
+  task automatic reset_window_choice();
+    bpr_window_set first;
+    bpr_window_set second;
+    bpr_window_set third;
+    bpr_descriptor job;
+    longint start;
+    int handovers;
+    int window_tag_results;
+
+    // Both buffers full: the job takes buffer 0 and gets WINDOW_TAG although
+    // buffer 1 holds its set. Buffer 1 stays, so the next job naming the same
+    // set moves to it and releases buffer 0 for a third set.
+    core_reset(4);
+    window_tag_results = port.status_count[STATUS_WINDOW_TAG];
+    first = traffic.new_window();
+    second = traffic.new_window();
+    traffic.queue_window(first);
+    traffic.queue_window(second);
+    traffic.standard_job(second, 16, 16, 0, 0, 1, job, 0);
+    traffic.queue_job_with_source(job);
+    traffic.standard_job(second, 8, 16, 0, 0, 2, job);
+    third = traffic.new_window();
+    traffic.queue_window(third);
+    traffic.standard_job(third, 16, 8, 0, 0, 3, job);
+    wait_results(3);
+    require(port.status_count[STATUS_WINDOW_TAG] == window_tag_results + 1,
+            "the first job after the core reset was not expected to get WINDOW_TAG from buffer 0");
+    check_counters();
+
+    // Only buffer 1 full, buffer 0 half filled at the hand-over: the job takes
+    // buffer 1, and the next set goes on into buffer 0
+    core_reset(4);
+    traffic.next_window_buffer = 1;
+    first = traffic.new_window();
+    traffic.queue_window(first);
+    start = fill_beats_sent;
+    job_pause_before = 7;
+    job_release_cycle = 64'h7FFFFFFFFFFFFFFF;
+    traffic.standard_job(first, 16, 16, 0, 0, 4, job);
+    second = traffic.new_window();
+    traffic.queue_window(second);
+    fill_pause_at = start + 1 + WINDOW_BEATS + 1 + SOURCE_BEATS + 1 + 600;
+    while (fill_beats_sent != fill_pause_at)
+      @(negedge clk_core);
+    handovers = port.handovers;
+    job_release_cycle = 0;
+    while (port.handovers == handovers)
+      @(negedge clk_core);
+    require(port.current_window == 1 && port.window_state[0] == FILLING,
+            "the first job after the core reset did not meet buffer 1 full and buffer 0 filling");
+    job_pause_before = -1;
+    fill_pause_at = -1;
+    traffic.standard_job(second, 8, 8, 0, 0, 5, job);
+    third = traffic.new_window();
+    traffic.queue_window(third);
+    traffic.standard_job(third, 8, 24, 0, 0, 6, job);
+    wait_results(3);
+    check_counters();
+
+    // A descriptor ahead of every window set, naming tag 0: beat 7 waits until
+    // buffer 1 is full
+    core_reset(4);
+    first = new(0);
+    first.texture(stimulus_random);
+    handovers = port.handovers;
+    traffic.standard_job(first, 8, 8, 0, 0, 7, job);
+    wait_core(300);
+    require(port.handovers == handovers, "a descriptor was handed over before any window set after the core reset");
+    traffic.next_window_buffer = 1;
+    traffic.queue_window(first);
+    wait_results(1);
     check_counters();
   endtask
 
