@@ -128,7 +128,7 @@ A source block holds 32 x 32 luma samples of the block to be coded. Payload beat
 Buffers
 ~~~~~~~
 
-There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty, and ``fill_ready`` is 0 until then, so the sender waits until the buffer is released. The buffer is then filling, and it becomes full with its tag two cycles after its last payload beat is accepted, once the last word is written. The other payload beats are accepted at one beat a cycle.
+There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty, and ``fill_ready`` is 0 until then, so the sender waits until the buffer is released. The buffer is then filling, and it becomes full with its tag three cycles after its last payload beat is accepted, once the last word is written. The other payload beats are accepted at one beat a cycle.
 
 A window buffer is released when a later job moves to the other window buffer (see the job hand-over below). A source buffer is released when the result of the job that used it has been transferred.
 

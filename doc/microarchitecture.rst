@@ -55,6 +55,8 @@ Sixteen ``bpr_sram_64x256``. SRAM ``8 * buffer + 2 * field + bank`` holds that b
      - out
      - ``{bank1, bank0}``, in the cycle after the read. The select is registered inside ``bpr_win``.
 
+Writes to the L1 SRAMs (fields 2 and 3) pass through one more register stage inside ``bpr_win``, which is placed in the centre strip, because the fill pins are at the west end of the north edge and the L1 columns at the east end. ``bpr_fill`` therefore marks a window buffer full one edge after it writes the last word. ``bpr_win`` also takes ``test_enable`` for the clock gate of that stage.
+
 A write and a read never address the same SRAM in one cycle, because reads go to the current buffer and writes to a filling one.
 
 Source store, ``bpr_src``

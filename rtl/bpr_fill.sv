@@ -2,7 +2,8 @@
 // stores. fill_ready is registered, so ahead of a first payload beat it is
 // computed from the header's kind and buffer straight off the port. Two window
 // beats make one 256-bit bank word and a source beat makes one word, and a
-// buffer turns full with its tag at the edge that writes its last word.
+// buffer turns full with its tag one edge after its last word is written,
+// because the window store registers the L1 writes once more.
 module bpr_fill
   import bpr_pkg::*;
 (
@@ -247,6 +248,24 @@ module bpr_fill
     item_tag <= in_data[31:16];
   end
 
+  // Window completion, one edge after the last word to cover the window
+  // store's L1 write stage
+  logic        win_done_late;
+  logic        done_buffer;
+  logic [15:0] done_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      win_done_late <= 1'b0;
+    else
+      win_done_late <= win_last;
+  end
+
+  always_ff @(posedge clk) begin
+    done_buffer <= write_buffer;
+    done_tag <= item_tag;
+  end
+
   // Buffer state
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic win_take;
@@ -256,7 +275,7 @@ module bpr_fill
 
     assign win_take = take_first && item_window && item_buffer == b[0];
     assign src_take = take_first && item_source && item_buffer == b[0];
-    assign win_done = win_last && write_buffer == b[0];
+    assign win_done = win_done_late && done_buffer == b[0];
     assign src_done = src_last && write_buffer == b[0];
 
     always_ff @(posedge clk) begin
@@ -312,7 +331,7 @@ module bpr_fill
     );
 
     always_ff @(posedge win_tag_clk) begin
-      win_tag <= item_tag;
+      win_tag <= done_tag;
     end
 
     always_ff @(posedge src_tag_clk) begin

@@ -34,7 +34,7 @@ module bpr_interp
 );
 
   localparam int SPAN = ROW_W + 7;
-  localparam int H_W = 16;
+  localparam int INTERMEDIATE_W = 16;
 
   // Window read
   assign win_rd_en = cmd_valid;
@@ -42,7 +42,9 @@ module bpr_interp
   assign win_rd_parity = cmd_parity;
   assign win_rd_row = cmd_row;
 
-  // Stage valid bits. Rows that emit nothing stop after the history.
+  // Stage valid bits. Rows that emit nothing stop after the history. Only
+  // these bits are reset: the data registers are read only behind them, and
+  // the history is refilled by the warm-up rows of every long stripe.
   logic command_valid;
   logic capture_valid;
   logic span_valid;
@@ -169,7 +171,7 @@ module bpr_interp
 
   // Horizontal filter. Its carry-save rows sit inside each filter on
   // hfilter_clk.
-  logic [H_W-1:0] horizontal [ROW_W];
+  logic [INTERMEDIATE_W-1:0] horizontal [ROW_W];
   logic [1:0] hfilter_yfrac;
   logic hfilter_long;
   logic [TAG_W-1:0] hfilter_tag;
@@ -191,7 +193,7 @@ module bpr_interp
 
   // Row history, oldest row first. It shifts on every command, whether it
   // emits or not, and is never flushed.
-  logic [ROW_W*H_W-1:0] history [8];
+  logic [ROW_W*INTERMEDIATE_W-1:0] history [8];
   logic [4:0] history_select [ROW_W];
   logic [TAG_W-1:0] history_tag;
   logic [4:0] vertical_select;
@@ -206,12 +208,13 @@ module bpr_interp
     end
   end
 
+  // One copy of the vertical select for each filter, as for the horizontal one
   always_ff @(posedge history_clk) begin
     for (int r = 0; r < 7; r++) begin
       history[r] <= history[r+1];
     end
     for (int n = 0; n < ROW_W; n++) begin
-      history[7][H_W*n +: H_W] <= horizontal[n];
+      history[7][INTERMEDIATE_W*n +: INTERMEDIATE_W] <= horizontal[n];
       history_select[n] <= vertical_select;
     end
     history_tag <= hfilter_tag;
@@ -224,10 +227,10 @@ module bpr_interp
   logic [TAG_W-1:0] vsum_tag;
 
   for (genvar n = 0; n < ROW_W; n++) begin : g_vertical
-    logic [8*H_W-1:0] column;
+    logic [8*INTERMEDIATE_W-1:0] column;
 
     for (genvar r = 0; r < 8; r++) begin : g_row
-      assign column[H_W*r +: H_W] = history[r][H_W*n +: H_W];
+      assign column[INTERMEDIATE_W*r +: INTERMEDIATE_W] = history[r][INTERMEDIATE_W*n +: INTERMEDIATE_W];
     end
 
     bpr_interp_vfilter filter (

@@ -1,5 +1,5 @@
-// Horizontal filter of one output sample over two cycles: the taps reduced to
-// two carry-save rows, registered on clk, then the final addition
+// Horizontal filter of one intermediate sample over two cycles: the taps reduced
+// to two carry-save rows, registered on clk, then the final addition
 module bpr_interp_hfilter (
   input  logic clk,
   input  logic [63:0] samples,

@@ -1,8 +1,8 @@
 // Vertical filter of one output column over three cycles. The taps are reduced
-// to four carry-save rows (registered on rows_clk), then to two rows whose low
-// six bits are added at once, so that only the carry and the upper bits are
-// registered (on sum_clk). The last cycle adds the upper bits, which is the
-// sum shifted right by 6.
+// to four carry-save rows, registered on rows_clk, and then to two rows whose
+// low six bits are added at once, so that only the upper bits and the carry
+// out of bit 5 are registered on sum_clk. The last cycle adds the upper bits,
+// which gives the filter result shifted right by 6.
 module bpr_interp_vfilter
   import bpr_pkg::*;
 (

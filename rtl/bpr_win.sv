@@ -2,10 +2,13 @@
 // each, a row a word. Each list reads both banks of one field a cycle. The
 // pair that was read is kept in a one-hot select register, and it drives a
 // plain AND-OR of the list's four pairs, because the SRAM read leaves little
-// of the cycle before the interpolator's capture register.
+// of the cycle before the interpolator's capture register. Writes to the L1
+// columns, on the far side of the die from the fill pins, take one more
+// register stage in the centre.
 module bpr_win (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         wr_en,
   input  logic         wr_buffer,
@@ -24,6 +27,37 @@ module bpr_win (
 );
 
   logic [255:0] ram_rdata [16];
+
+  // L1 write stage
+  logic         l1_wr_en;
+  logic         l1_wr_buffer;
+  logic         l1_wr_parity;
+  logic         l1_wr_bank;
+  logic [5:0]   l1_wr_row;
+  logic [255:0] l1_wr_data;
+  logic         l1_wr_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      l1_wr_en <= 1'b0;
+    else
+      l1_wr_en <= wr_en && wr_field[1];
+  end
+
+  bpr_clock_gate u_l1_write_gate (
+    .clk        (clk),
+    .enable     (wr_en && wr_field[1]),
+    .test_enable(test_enable),
+    .gclk       (l1_wr_clk)
+  );
+
+  always_ff @(posedge l1_wr_clk) begin
+    l1_wr_buffer <= wr_buffer;
+    l1_wr_parity <= wr_field[0];
+    l1_wr_bank <= wr_bank;
+    l1_wr_row <= wr_row;
+    l1_wr_data <= wr_data;
+  end
   logic [3:0]   select_l0;
   logic [3:0]   select_l1;
 
@@ -35,11 +69,22 @@ module bpr_win (
     localparam int         LIST = i / 4 % 2;
     localparam logic       PARITY = i[1];
 
-    logic       write_hit;
-    logic       read_hit;
-    logic [5:0] read_row;
+    logic         write_hit;
+    logic         read_hit;
+    logic [5:0]   read_row;
+    logic [5:0]   write_row;
+    logic [255:0] write_data;
 
-    assign write_hit = wr_en && wr_buffer == BUFFER && wr_field == FIELD && wr_bank == BANK;
+    if (LIST == 0) begin : g_l0_write
+      assign write_hit = wr_en && wr_buffer == BUFFER && wr_field == FIELD && wr_bank == BANK;
+      assign write_row = wr_row;
+      assign write_data = wr_data;
+    end else begin : g_l1_write
+      assign write_hit = l1_wr_en && l1_wr_buffer == BUFFER && l1_wr_parity == PARITY && l1_wr_bank == BANK;
+      assign write_row = l1_wr_row;
+      assign write_data = l1_wr_data;
+    end
+
     assign read_hit = rd_en[LIST] && rd_buffer[LIST] == BUFFER && rd_parity[LIST] == PARITY;
     assign read_row = LIST == 0 ? rd_row_l0 : rd_row_l1;
 
@@ -47,8 +92,8 @@ module bpr_win (
       .clk  (clk),
       .ce   (write_hit | read_hit),
       .we   (write_hit),
-      .addr (write_hit ? wr_row : read_row),
-      .wdata(wr_data),
+      .addr (write_hit ? write_row : read_row),
+      .wdata(write_data),
       .rdata(ram_rdata[i])
     );
 

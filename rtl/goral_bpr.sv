@@ -128,6 +128,7 @@ module goral_bpr
   bpr_win win (
     .clk       (clk_core),
     .rst       (rst_core),
+    .test_enable(scan_en),
     .wr_en     (win_wr_en),
     .wr_buffer (win_wr_buffer),
     .wr_field  (win_wr_field),
