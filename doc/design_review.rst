@@ -3,7 +3,7 @@ goral-bpr design review
 
 The plan was reviewed before any design work. The reviewers had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then changed as listed below, and the specification describes the changed design. Findings R11 and R12 come from a second reading of the changed plan. A later change to the architecture gets the same review.
 
-None of the testbench runs or flow runs named in the last column has been made yet. Their results will be recorded in the run records.
+The bench runs named in the last column pass at commit ``9c66e9f``, and the placement runs are recorded under ``runs/``. The clock-tree and sign-off runs have not been made yet, so R8 and R9 are not yet covered by a run.
 
 .. list-table::
    :header-rows: 1

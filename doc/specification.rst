@@ -69,7 +69,7 @@ Data flows from the fill port into the window and source stores, and from the jo
      - Two result beats through a skid buffer, job counters
      - 300
 
-The total is about 54,000 logic cells. All of these counts are estimates from the plan. Measured counts per unit will come from the first synthesis run and will be recorded in the run records. SRAMs, clock gates and the reset pipes sit behind the wrappers ``bpr_sram_64x256``, ``bpr_sram_128x64``, ``bpr_clock_gate`` and ``bpr_reset_pipe``.
+The total is about 54,000 logic cells. All of these counts are estimates from the plan. The first synthesis at full size (run place-1) gave 137,067 logic cells, 2.5 times the estimate, with the interpolators at about 32,000 cells each and the cost engines at about 23,500. Its run record gives the count of every unit. SRAMs, clock gates and the reset pipes sit behind the wrappers ``bpr_sram_64x256``, ``bpr_sram_128x64``, ``bpr_clock_gate`` and ``bpr_reset_pipe``.
 
 We harden the block flat. The two lists' datapaths are identical and could have been one hardened lane placed twice, but at 889 ps the lane's clock insertion delay would then have to be matched by the top's tree on roughly 700 boundary bits, and the ECO's hold-buffer cap leaves no room for hold repair at those boundaries. Synthesis keeps the module boundaries, so that reports and floorplan guides can find each unit by name.
 
@@ -78,7 +78,7 @@ Row width
 
 ``ROW_W`` in the shared package ``bpr_pkg`` is the interpolator row width in samples. The requirements accept 4 to 8, and we allow only 4 and 8. At those two widths each stripe lies inside one column of 8 x 8 SATD tiles and inside one 8-sample source word. At 5, 6 or 7 a stripe straddles two tile columns and two source words, so the cost engine would need two source reads in one cycle and tile state for two tile columns at once.
 
-The width is chosen at the first synthesis, as whichever of the two comes nearest 50,000 logic cells. At 8 the plan's estimate is about 54,000. At 4 the interpolators and the row-wide parts of the cost engines shrink while the 64 tile accumulators stay, and the cycles per block double. The plan carries no separate estimate at 4, so the decision waits for the synthesized counts and will be recorded with them. The cycle goal in the sign-off limits is normalized to a width of 8 (``block32_cycles * row_width / 8`` at most 3,150), so it holds at either width.
+The width is chosen at the first synthesis, as whichever of the two comes nearest 50,000 logic cells. At 8 the plan's estimate is about 54,000. At 4 the interpolators and the row-wide parts of the cost engines shrink while the 64 tile accumulators stay, and the cycles per block double. The plan carries no separate estimate at 4. The cost engine takes one whole 8-sample tile row a cycle, so it has no form at width 4, and the design is built at 8. At 137,067 logic cells (run place-1), a width of 4 would come nearer 50,000 by the rule above, so the size is an open item: either the interpolators and cost engines shrink, or the cost engine gains a width-4 form and the choice is made again on measured counts. The cycle goal in the sign-off limits is normalized to a width of 8 (``block32_cycles * row_width / 8`` at most 3,150), so it holds at either width.
 
 Memories
 --------
@@ -135,7 +135,7 @@ The cycles of a 32 x 32 job at ``ROW_W`` = 8 are:
    * - worst job with five merge candidates (2,964 + 54, plus the job start)
      - about 3,020
 
-The 8-point half ring followed by a 4-point quarter cross is the pattern that meets the required 3,000 cycles or so. An 8-point quarter ring would take 23 steps and about 3,500 cycles for a typical job. Hiding the 7 warm-up rows instead would need a second horizontal filter in each interpolator (about 9,000 cells). The workload run of the testbench prints the mean over its sustained 32 x 32 jobs as ``FIGURE block32_cycles`` and the width as ``FIGURE row_width``. No value has been measured yet. It will be recorded in the run records.
+The 8-point half ring followed by a 4-point quarter cross is the pattern that meets the required 3,000 cycles or so. An 8-point quarter ring would take 23 steps and about 3,500 cycles for a typical job. Hiding the 7 warm-up rows instead would need a second horizontal filter in each interpolator (about 9,000 cells). The workload run of the testbench prints the mean over its sustained 32 x 32 jobs as ``FIGURE block32_cycles`` and the width as ``FIGURE row_width``. The workload run gives 2,855 cycles a job at a width of 8 (bench at commit ``9c66e9f``), against the limit of 3,150.
 
 The next job's beat 7, which is its hand-over, is held until the previous job has issued its last window read (interface specification, section Job flow control and hand-over), and its first read follows within the 9 cycles below. We read the condition "no longer needs the interpolators" that way, because the hand-over can release the previous job's window buffer to the fill port at the same edge, and a fill write cannot share a cycle with a read of that single-port macro.
 
@@ -164,7 +164,7 @@ From the last predicted row of a refinement position to the selected next centre
 
 A transform that waited for all eight rows before its column pass would add about three stages after the last row and break the bound. A cost engine built this way, with 64 accumulators summed at once, is planned at about 7,400 cells against about 5,500 for one with a plain transform (both estimates).
 
-Both bounds are held by assertions in ``bpr_seq`` on each job in all testbench runs. The project's latency script reports the measured maximum of each, which will be recorded in the run records.
+Both bounds are held by assertions in ``bpr_seq`` on each job in all testbench runs, so a bench run fails on any job that breaks one. A script that reports the measured maximum of each over the workload is still to be written.
 
 Precision
 ---------
@@ -249,7 +249,7 @@ Test
 
 The modes are ``func`` and ``shift``. Scan is full, so all flops are scan flops (``SDFH`` cells), and the clock gates are ICG cells whose test enable is ``scan_en``. The kit's stock settings exclude both kinds of cell, so the flow enables them. In ``shift`` both clocks run at 5.0 ns with their edges aligned.
 
-There are 16 chains, stitched by location after global placement. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. The chain lengths will be taken from the scan insertion run. In the RTL, ``scan_out`` reads 0.
+There are 16 chains, stitched by location after global placement. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. In run place-1 the 15 core chains hold 946 or 947 flops each and chain 15 holds the 859 ctl flops. In the RTL, ``scan_out`` reads 0.
 
 Port budgets
 ------------

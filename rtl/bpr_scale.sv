@@ -65,7 +65,19 @@ module bpr_scale (
   logic [23:0] product_carry_next;
 
   assign factor_active = factor_step != 4'd0;
-  assign entry = entries[24 * entry_select[2*factor_use +: 2] +: 24];
+
+  // Each use's entry is picked by its own stable select, and the step bit
+  // only gates it, to keep the use decode off the multiplier's input path.
+  // Loads are at least eight beats apart, so one step bit at most is set.
+  always_comb begin
+    entry = '0;
+    for (int u = 0; u < 4; u++) begin
+      if (factor_step[u + 1])
+        entry |= entries[24 * entry_select[2*u +: 2] +: 24];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) $onehot0(factor_step));
 
   bpr_scale_multiply #(
     .A_W(16),

@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run that decided something, with its record. WNS, TNS and hold are at SS from ``scripts/placed_timing.tcl`` with ideal clocks until a clock tree exists. Overflow is the global placer's until a run reaches global routing. Area is the standard-cell area of the stage (no macros, taps or fill). DRC is not counted before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-0, 00:20
+     - scratch
+     - global placement
+     - -177
+     - -4,658
+     -
+     - 0.10
+     -
+     -
+   * - place-0, 01:06
+     - scratch
+     - detailed placement
+     - +3.2
+     - 0
+     -
+     - 0.10
+     -
+     -
+   * - place-0, 01:40
+     - scratch
+     - global placement
+     - -52
+     - -1,213
+     -
+     - 0.10
+     -
+     -
+   * - place-0, 02:20
+     - scratch
+     - global placement
+     - -6.0
+     - -8.7
+     - +15
+     - 0.10
+     -
+     -
+   * - place-1
+     - ``b182ae3``
+     - global placement
+     - -33.5
+     - -80.8
+     - +15.2
+     - 0.0999
+     -
+     - 20,212
+   * - place-1
+     - ``b182ae3``
+     - detailed placement
+     - +12.9
+     - 0
+     - +15.2
+     -
+     -
+     - 20,234
+   * - place-2
+     - ``9c66e9f``
+     - global placement
+     - -39.9
+     - -62.4
+     - +15.3
+     - 0.0989
+     -
+     - 19,899
+   * - place-2
+     - ``9c66e9f``
+     - detailed placement
+     - -7.4
+     - -30.8
+     - +15.3
+     -
+     -
+     - 19,930

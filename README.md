@@ -2,9 +2,9 @@
 
 goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast encoder, hardened as one block, `goral_bpr`, on ASAP7 at 889 ps (1.125 GHz at SS, 0.63 V, 100 C) with 18 SRAMs. For each job it refines the upstream L0 and L1 vectors of a block of up to 32 x 32 to quarter-sample accuracy over four reference fields, costs the merge candidates, both lists and the bi pair by 8 x 8 Hadamard SATD plus lambda-weighted vector bits, and returns the cheapest mode with its vectors and cost. The chip carries two units for eight 1080i60 channels. A second revision, `goral_bpr_b`, will take the B-stepping hold and transition ECO on the same database.
 
-![Placed layout, cells coloured by unit](runs/place-1.png)
+![Placed layout, cells coloured by unit](runs/place-2.png)
 
-The picture is the placed design of run place-1 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
+The picture is the placed design of run place-2 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
 **The design is not signed off.** It has been taken through global and detailed placement only. The clock tree, routing, GDS and the full sign-off run are the next work.
 
@@ -52,4 +52,10 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 ## Open items
 
-OPEN_ITEMS
+- Not signed off. No run has gone past detailed placement: the clock trees, routing, GDS, hand-off views, the whole `signoff run` in both modes and the project's own scripts for the scan shift, the four-state reset simulation, hold-buffer share and latency maxima are still to come, and so is `make signoff`.
+- Size. Synthesis gives 137,067 logic cells (run place-1) against about 50,000 planned. The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form, so the design stays at 8 until the units shrink or that form exists.
+- SLVT share after synthesis is 33.5% of logic cells (run place-1), over the 32% limit.
+- One mutant survives the bench: bit 15 of a level-3 operand in the SATD compressor tree of cost engine 1, stuck at 1. No legal residual was found that sets that bit (a search over single-row spectra, 30,000 structured tiles and a hill-climb over +/-255 tiles reached 32,640 at most), so it is probably unreachable, but no proof was made. The sign-off bar (26 of 30) is met with 29 of 30.
+- The bench's model marks a window buffer full at its last payload beat, three cycles before the interface specification does, so its check on an early beat 7 is that much looser.
+- `make` decides what to rebuild by file dates, not by content.
+- CI took 25 min 49 s at eight threads on a clean clone (aim 20 min); global placement is 10 min of it.
