@@ -337,7 +337,7 @@ The outline follows 54% utilization at RTL freeze, counting cells, tap cells and
 - core area (25,620 + 8,700 + 400) / 0.54 = about 64,300 um2
 - at 1.4:1 with the long edge north, width sqrt(64,300 x 1.4) = 300 um and height 300 / 1.4 = 214 um
 
-The outline will be set again from the synthesized area at freeze. The cells fill only about a quarter of the row area left between the macros (8,700 of about 38,000 um2), which leaves placement and the B-stepping ECO ample room.
+The outline will be set again from the synthesized area at freeze. With the cells measured so far (about 19,500 um2 after scan in run place-3, 2.2 times the estimate) the floorplan script gives a die of 346.0 x 248.4 um and a core of 341.7 x 244.1 um, and each interpolator spills out of its 48 um channel into the centre strip. The cells fill only about a quarter of the row area left between the macros (8,700 of about 38,000 um2), which leaves placement and the B-stepping ECO ample room.
 
 ::
 

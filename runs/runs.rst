@@ -87,3 +87,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      -
      - 19,930
+   * - place-3
+     - ``c6a7bfb``
+     - global placement
+     - +27.7
+     - 0
+     - +15.2
+     - 0.0997
+     -
+     - 19,932
+   * - place-3
+     - ``c6a7bfb``
+     - detailed placement
+     - +49.6
+     - 0
+     - +15.2
+     -
+     -
+     - 19,966
