@@ -43,3 +43,27 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Our own hooks build the trunks and place the clock gates before the tree builder, and after it
+# hang the SRAMs on the tree, match ctl's insertion to core's, read the SDC again and repair.
+export PRE_CTS_TCL = flow/clock_prepare.tcl
+export POST_CTS_TCL = flow/clock_finish.tcl
+export GORAL_SDC = flow/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair margins in ps. Sign-off's slack came within about 25 ps of the flow's on other blocks, and
+# its hold uncertainty of 5 ps is in the SDC already.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# The stock metrics report times every path again after each stage, which takes minutes here.
+export SKIP_REPORT_METRICS = 1
+
+# Global routing
+# Before it, nets are renamed where Verilog needs it and SLVT cells with slack to spare go to LVT.
+# The target leaves 3% of cells for the repairs after global routing.
+export PRE_GLOBAL_ROUTE_TCL = flow/route_prepare.tcl
+export GORAL_SLVT_TARGET_PCT = 29
+export GORAL_SLVT_MARGIN_PS = 20
+export GORAL_SLVT_BATCH = 1000

@@ -1,11 +1,13 @@
 # Layout picture for the run records: macros in grey, standard cells coloured by unit, pins in black.
 # Run as: openroad -python -exit scripts/layout_picture.py DATABASE.odb PICTURE.png
-import struct
+import os
 import sys
-import zlib
 
 import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_file import write_png  # noqa: E402
 
 UNIT_COLOURS = {
     "interp_l0": (31, 119, 180),
@@ -25,22 +27,6 @@ UNIT_COLOURS = {
 OTHER = (200, 200, 200)
 MACRO = (150, 150, 150)
 WIDTH = 1000
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", header))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 database = odb.dbDatabase.create()
