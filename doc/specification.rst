@@ -231,7 +231,15 @@ The top may deliver the two clocks to our ports with some skew, and block sign-o
      - 25 ps
      - 30 ps
 
-The core clock enters on the west edge, and a placed trunk carries it to the die centre, where the tree starts. The ``ctl`` tree starts from the same centre tap with its insertion delay matched to core's, so the crossing paths need little hold repair. A separate small ``ctl`` tree would have put its whole insertion difference on each crossing bit as hold. The SRAM clock pins are advanced against the register tree by what the reports call for, about 40 ps (an estimate), so that the 50 ps input hold of the macros needs few buffers and their read paths gain the same time. The address and data paths into the macros give up those 40 ps of setup, which they can spare because they start at registers close by. The insertion delays of both trees will be taken from the clock-tree run and recorded in the run records.
+The core clock enters on the west edge, and a placed trunk of five BUFx16f stages, 60 um apart, carries it to the die centre, where the tree starts. The ``ctl`` trunk runs one row beside it to the same centre tap. The tree builder then builds both trees, and our own hooks finish them as follows.
+
+Each clock gate is moved to the centre of its registers and sized to ICGx4 before the tree is built. Global placement puts a gate beside the logic of its enable, up to 100 um from its registers, and an ICGx1 at the end of such a wire gave 360 ps of slew in the first trial.
+
+The tree builder balances each gated branch against the others only coarsely, and its leaves came out 150 ps apart at the slow corner. We add delay chains of BUFx2 cells (about 11 ps a stage) in front of every leaf buffer that is early, up to the 90th percentile of the leaf arrivals, in two passes.
+
+The SRAM clock pins leave the tree builder, which would put them on a macro tree of their own. Each channel that SRAM pins face (columns A and B, columns C and D, and the source SRAMs) gets a spine of buffers from the core tap, with a buffer at each pin. Delay chains at the spine's root and at each pin buffer bring the SRAMs to 40 ps before the registers' mean arrival, so that the 50 ps input hold of the macros needs few buffers and their read paths gain the same time. The address and data paths into the macros give up those 40 ps of setup, which they can spare because they start at registers close by. A spine is needed because clock wires on these metals cost about 1 ps/um over 100 um, and a tap on the register tree would slow every leaf on its net.
+
+The ``ctl`` tree is small and came out about 220 ps earlier than core's. Delay buffers between the ``ctl`` tap and its tree bring its mean register arrival to core's, because a separate small ``ctl`` tree would have put the whole difference on each crossing bit as hold. The insertion delays and the spread reached are recorded in the run records.
 
 Resets
 ------

@@ -12,7 +12,16 @@ foreach net [$block getNets] {
 }
 puts "route_prepare: $renamed nets renamed"
 
-# The tree is built, so clocks are propagated for the slack that the recovery reads.
+# The tree is built, so clocks are propagated, and clock wires are estimated on M5 as in the tree.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Hold repair visits each endpoint once a pass, and one pass after the tree left about 10,000 scan
+# and port endpoints short by up to 50 ps. More passes are made here, on placement estimates, at
+# about ten endpoints a second. After global routing each hold buffer costs about a second of
+# incremental routing, so the flow's own repair there is left to setup by a hold margin that no
+# endpoint reaches.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 5 -verbose
+set ::env(HOLD_SLACK_MARGIN) -1000
 source flow/vt_recover.tcl
