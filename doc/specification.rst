@@ -164,7 +164,7 @@ From the last predicted row of a refinement position to the selected next centre
 
 A transform that waited for all eight rows before its column pass would add about three stages after the last row and break the bound. A cost engine built this way, with 64 accumulators summed at once, is planned at about 7,400 cells against about 5,500 for one with a plain transform (both estimates).
 
-Both bounds are held by assertions in ``bpr_seq`` on each job in all testbench runs, so a bench run fails on any job that breaks one. A script that reports the measured maximum of each over the workload is still to be written.
+Both bounds are held by assertions in ``bpr_seq`` on each job in all testbench runs, so a bench run fails on any job that breaks one. The first of them counts from the job start, three edges after the port transfer, so it is looser than the bound. ``make latency`` binds a monitor into the bench that counts both from the port events in every run, and gives a maximum of 8 cycles (mean 7.08 over the workload's 12 jobs) for the first window read and 10 cycles for the next centre (commit ``22e5a1b``).
 
 Precision
 ---------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, with its record. WNS, TNS and hold are at SS from ``scripts/placed_timing.tcl`` with ideal clocks until a clock tree exists. Overflow is the global placer's until a run reaches global routing. Area is the standard-cell area of the stage (no macros, taps or fill). DRC is not counted before detailed routing.
+Every run that decided something, with its record. WNS, TNS and hold are at SS from ``scripts/placed_timing.tcl`` with ideal clocks until a clock tree exists. Overflow is the global placer's until a run reaches global routing, then the router's. From run cts-1 on, slacks are the flow's own at both corners with propagated clocks, on placement or global-routing estimates. Area is the standard-cell area of the stage (no macros, taps or fill). DRC is not counted before detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,30 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      -
      - 19,966
+   * - cts-1
+     - ``42c7033``
+     - clock tree and repair
+     - +10.1
+     -
+     - -50.0
+     -
+     -
+     -
+   * - route-1
+     - ``ca324b9``
+     - global routing and repair
+     - +10.0
+     -
+     - no violation
+     - 0
+     -
+     -
+   * - route-1
+     - ``ca324b9``
+     - detailed routing, killed at 47 GB
+     -
+     -
+     -
+     -
+     - 19,456 (iteration 2, 70%)
+     -
