@@ -18,6 +18,9 @@ foreach clock {core ctl} {
     }
 }
 
+# Scan chains by leaf
+source flow/scan_restitch.tcl
+
 # SRAM clock pins
 # The SRAMs get a branch of their own from the core tap. Clock wires on these metals cost about
 # 1 ps/um over 100 um, and the tree's buffers sit at the centres of register clusters, 40 to 130 um
