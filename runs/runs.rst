@@ -132,3 +132,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      - 19,456 (iteration 2, 70%)
      -
+   * - route-2
+     - ``682be45``
+     - clock tree and repair, chains by leaf
+     - +10.1
+     -
+     - -9.7
+     -
+     -
+     -
+   * - route-2
+     - ``682be45``
+     - global routing and repair
+     - +10.4
+     -
+     - no violation
+     - 0
+     -
+     -

@@ -2,9 +2,9 @@
 
 goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast encoder, hardened as one block, `goral_bpr`, on ASAP7 at 889 ps (1.125 GHz at SS, 0.63 V, 100 C) with 18 SRAMs. For each job it refines the upstream L0 and L1 vectors of a block of up to 32 x 32 to quarter-sample accuracy over four reference fields, costs the merge candidates, both lists and the bi pair by 8 x 8 Hadamard SATD plus lambda-weighted vector bits, and returns the cheapest mode with its vectors and cost. The chip carries two units for eight 1080i60 channels. A second revision, `goral_bpr_b`, will take the B-stepping hold and transition ECO on the same database.
 
-![Placed layout, cells coloured by unit](runs/route-1.png)
+![Globally routed layout, cells coloured by unit](runs/route-2.png)
 
-The picture is the globally routed design of run route-1 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
+The picture is the globally routed design of run route-2 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
 **The design is not signed off.** It has been taken through global and detailed placement only. The clock tree, routing, GDS and the full sign-off run are the next work.
 
@@ -12,13 +12,13 @@ The picture is the globally routed design of run route-1 (window SRAM columns in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | not routed yet; the flow's own slack after global routing is +10.0 ps at both corners | route-1, `ca324b9` |
-| Hold, uncertainty 5 ps, at SS and FF | 0 or better | not routed yet; the flow's own hold slack before global routing is +8.4 ps, after 6,874 hold buffers | route-1, `ca324b9` |
+| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | not routed yet; the flow's own slack after global routing is +10.4 ps at both corners | route-2, `682be45` |
+| Hold, uncertainty 5 ps, at SS and FF | 0 or better | not routed yet; the flow's own hold slack before global routing is +15.0 ps, after 608 hold buffers | route-2, `682be45` |
 | Max transition | 150 ps | not judged yet | |
-| SLVT share of cells | 32% at most | 27.93% before global routing (`flow/vt_recover.tcl` would act above 29%) | route-1, `ca324b9` |
-| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 133,875 logic cells after synthesis, 170,833 cells after the tree and repairs | place-3, route-1 |
+| SLVT share of cells | 32% at most | 29.00% before global routing, after `flow/vt_recover.tcl` moved 1,118 cells to LVT | route-2, `682be45` |
+| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 133,875 logic cells after synthesis, 162,902 cells after global routing and its repairs | place-3, route-2 |
 | Utilization at RTL freeze | 54% | 54.9% after global placement; RTL not frozen yet | place-3, `c6a7bfb` |
-| Global routing overflow | 0 | 0 (M2 34% used, the busiest) | route-1, `ca324b9` |
+| Global routing overflow | 0 | 0 (M2 35% used, the busiest) | route-2, `682be45` |
 | Cycles per 32 x 32 job, normalized to a row width of 8 | 3,150 | 2,855 (workload), 2,848 (every vector at a fractional vertical phase) | bench, `c6a7bfb` |
 | Job's last beat to first window read | 9 cycles | maximum 8 (mean 7.08 in the workload), `make latency` | bench, `22e5a1b` |
 | Last predicted row to next centre | 11 cycles | maximum 10 in every run, `make latency` | bench, `22e5a1b` |
@@ -54,9 +54,9 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 ## Open items
 
-- Not signed off. Detailed routing of run route-1 was killed at 47 GB of memory in its second iteration (19,456 violations left at 70%), so the routed database, GDS, hand-off views, the whole `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending` and the scan shift on the final netlist are still to come. The RTL is not frozen yet.
-- Size. Synthesis gives 133,875 logic cells (run place-3) against about 50,000 planned, and the tree and repairs bring it to 170,833 cells. The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form. The router's memory follows this size.
-- Clock trees (run cts-1). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. The scan chains were stitched before the tree and hop between leaves, which cost about 6,900 hold buffers. Stitching the chains again by leaf after the tree would remove most of them.
+- Not signed off. Detailed routing of run route-1 was killed at 47 GB of memory in its second iteration (19,456 violations left at 70%), and that of run route-2, on 4.6% fewer cells, was stopped in its pin access, so the routed database, GDS, hand-off views, the whole `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending` and the scan shift on the final netlist are still to come. The RTL is not frozen yet.
+- Size. Synthesis gives 133,875 logic cells (run place-3) against about 50,000 planned, and the tree and repairs bring it to 162,902 cells (run route-2). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form. The router's memory follows this size.
+- Clock trees (runs cts-1 and route-2). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. Since run route-2 the scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608. The chains now hop across their bands, which added 4.3% of wire and 2,342 buffers in global routing's slew repair (34 minutes); buffering them on placement estimates is the next change.
 - The latency assertion in `bpr_seq` for the first window read counts from the job start, three edges after the port transfer, and starts at 2, so it allows 10 cycles and misses a stage added in job intake. The `latency` check counts from the port and stands in for it.
 - A weakness of the bench: in the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in the SATD compressor tree of cost engine 1, stuck at 1, survived. No legal residual was found that sets that bit (a search over single-row spectra, 30,000 structured tiles and a hill-climb over +/-255 tiles reached 32,640 at most), so it is probably unreachable, but no proof was made. The draw of commit `c6a7bfb` does not contain it and catches 30 of 30 and 20 of 20.
 - The bench's model marks a window buffer full at its last payload beat, three cycles before the interface specification does, so its check on an early beat 7 is that much looser.
