@@ -6,7 +6,7 @@ goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast e
 
 The picture is the globally routed design of run route-2 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
-**The design is not signed off.** It has been taken through global and detailed placement only. The clock tree, routing, GDS and the full sign-off run are the next work.
+**The design is not signed off.** It has been taken through the clock tree and global routing. Detailed routing, the GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
