@@ -1,7 +1,7 @@
 route-2: scan chains stitched again by clock leaf
 ================================================
 
-The build folder of runs cts-1 and route-1 was lost with its machine, so this run rebuilt every stage from a clean build folder: ``make place``, ``make cts`` and ``make route`` at eight threads, with the RTL and floorplan of commit ``c6a7bfb`` and the flow of commit ``682be45``, which adds one change to that of route-1. After the leaf balance, the clock-tree hook now sources ``flow/scan_restitch.tcl``, which stitches the scan chains again by clock leaf. Everything before it came out as in runs place-3 and cts-1: the same leaf range, SRAM arrivals and ctl insertion. Global routing and its repairs finished. Detailed routing was started and stopped in its pin access to land, so the run has no detailed route.
+The build folder of runs cts-1 and route-1 was lost with its machine, so this run rebuilt every stage from a clean build folder: ``make place``, ``make cts`` and ``make route`` at eight threads, with the RTL and floorplan of commit ``c6a7bfb`` and the flow of commit ``682be45``, which adds one change to that of route-1. After the leaf balance, the clock-tree hook now sources ``flow/scan_restitch.tcl``, which stitches the scan chains again by clock leaf. Everything before it came out as in runs place-3 and cts-1: the same leaf range, SRAM arrivals and ctl insertion. Global routing and its repairs finished. Detailed routing was started at eight threads and stopped to land at 20% of its first iteration, so the run has no detailed route.
 
 .. image:: route-2.png
 
@@ -100,4 +100,9 @@ The congestion picture (``scripts/congestion_picture.py``, as in route-1) shows 
 Not done
 --------
 
-Detailed routing was not reached, so the memory question of run route-1 stays open. A 56 GB swap file was set up on this machine for the detailed route, outside the project. Nothing here is extracted or judged by the sign-off command.
+Detailed routing was stopped at 20% of its first iteration, where it already held 32 GB, about twice what route-1 held at 10%::
+
+    Completing 20% with 8893 violations.
+    elapsed time = 00:08:46, memory = 32223.28 (MB).
+
+So the memory question of run route-1 stays open, and this run gives no reason to expect that 4.6% fewer cells will settle it. A 56 GB swap file was set up on this machine for the detailed route, outside the project. Nothing here is extracted or judged by the sign-off command.

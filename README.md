@@ -54,7 +54,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 ## Open items
 
-- Not signed off. Detailed routing of run route-1 was killed at 47 GB of memory in its second iteration (19,456 violations left at 70%), and that of run route-2, on 4.6% fewer cells, was stopped in its pin access, so the routed database, GDS, hand-off views, the whole `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending` and the scan shift on the final netlist are still to come. The RTL is not frozen yet.
+- Not signed off. Detailed routing of run route-1 was killed at 47 GB of memory in its second iteration (19,456 violations left at 70%), and that of run route-2, on 4.6% fewer cells, already held 32 GB at 20% of its first iteration when it was stopped, so the routed database, GDS, hand-off views, the whole `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending` and the scan shift on the final netlist are still to come. The RTL is not frozen yet.
 - Size. Synthesis gives 133,875 logic cells (run place-3) against about 50,000 planned, and the tree and repairs bring it to 162,902 cells (run route-2). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form. The router's memory follows this size.
 - Clock trees (runs cts-1 and route-2). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. Since run route-2 the scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608. The chains now hop across their bands, which added 4.3% of wire and 2,342 buffers in global routing's slew repair (34 minutes); buffering them on placement estimates is the next change.
 - The latency assertion in `bpr_seq` for the first window read counts from the job start, three edges after the port transfer, and starts at 2, so it allows 10 cycles and misses a stage added in job intake. The `latency` check counts from the port and stands in for it.
