@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # The project's own checks, which 'make signoff' runs after the sign-off command
 OWN_CHECKS = check-plan check-cells scan-shift reset-x latency
 
-.PHONY: all synth floorplan place-global place cts route finish views adopt signoff flow-checks ci \
+.PHONY: all synth floorplan place-global place cts route-global route finish views adopt signoff flow-checks ci \
 	check-plan check-plan-fault latency latency-fault check-cells check-cells-fault scan-shift \
 	scan-shift-fault reset-x reset-x-fault clean FORCE
 .DELETE_ON_ERROR:
@@ -43,7 +43,7 @@ all: place
 # Each stage names its result, the flow's stages whose variables it reads (FLOW), any input files
 # beyond those that these variables name or that hooks source by a literal path (INPUTS), and
 # variables that it does not read (IGNORE).
-STAGES = yosys synth floorplan global_place place cts route finish views
+STAGES = yosys synth floorplan global_place place cts route_global route finish views
 
 # Flow variables that the project sets
 # A variable that only our hooks read is named GORAL_*, so that it counts only for the stages whose
@@ -132,14 +132,31 @@ $(cts_RESULT): $(STAMPS)/cts.sha256
 	$(RECORD)
 
 # Routing
+# Global and detailed routing are separate stages, so that detailed routing can be run again from
+# the saved global route.
+route_global_RESULT = $(RESULTS)/5_1_grt.odb
+route_global_FLOW = grt
+route_global_INPUTS = $(cts_RESULT)
+
+route-global: $(route_global_RESULT)
+
+$(route_global_RESULT): $(STAMPS)/route_global.sha256
+	$(ORFS) do-5_1_grt
+	$(RECORD)
+
+# Detailed routing runs on jemalloc. With the C library's allocator the router held 32 GB at a fifth
+# of its first iteration (run route-2), and its memory still grew with every part done.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route_RESULT = $(RESULTS)/5_route.odb
-route_FLOW = grt,route
-route_INPUTS = $(cts_RESULT)
+route_FLOW = route
+route_INPUTS = $(route_global_RESULT)
 
 route: $(route_RESULT)
 
 $(route_RESULT): $(STAMPS)/route.sha256
-	$(ORFS) do-route
+	test -f $(JEMALLOC)
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(RECORD)
 
 # Finishing and GDS

@@ -216,7 +216,10 @@ source $::env(GORAL_SDC)
 estimate_parasitics -placement
 report_clock_latency -clocks {core ctl}
 
-# Timing repair at both corners
+# Slew and timing repair at both corners
+# The restitched chains hop between leaves across their bands. Buffering those hops here, on
+# placement estimates, is much quicker than leaving them to the repair after global routing.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
