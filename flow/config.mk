@@ -67,3 +67,9 @@ export PRE_GLOBAL_ROUTE_TCL = flow/route_prepare.tcl
 export GORAL_SLVT_TARGET_PCT = 29
 export GORAL_SLVT_MARGIN_PS = 20
 export GORAL_SLVT_BATCH = 1000
+
+# Detailed routing
+# The first full pass stops detailed routing after four iterations, so that the layout reaches the
+# sign-off run within a working day. Run route-1 left 52,147 violations after the first iteration,
+# which took 29 minutes. What the four leave is listed as a routing miss.
+export DETAILED_ROUTE_END_ITERATION = 4
