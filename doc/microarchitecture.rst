@@ -228,4 +228,4 @@ Sequencer and control
 Latency bounds
 --------------
 
-``bpr_seq`` carries two assertions. From the transfer of a descriptor's beat 7 to the first ``cmd_valid`` of its job there are at most 9 cycles, and from the ``pred_valid`` of the last row of a refinement position's evaluation to the cycle in which the next centre is registered in ``bpr_seq`` (or the bi pair is chosen) at most 11 cycles.
+Two assertions hold the latency bounds. ``goral_bpr`` checks that the first window read of a job comes at most 9 cycles after the transfer of its descriptor's beat 7, and ``bpr_seq`` checks that the next centre is registered (or the bi pair is chosen) at most 11 cycles after the ``pred_valid`` of the last row of a refinement position's evaluation. ``bpr_seq`` also keeps an older, looser check of the first bound, counted from ``job_start``.

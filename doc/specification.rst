@@ -164,7 +164,29 @@ From the last predicted row of a refinement position to the selected next centre
 
 A transform that waited for all eight rows before its column pass would add about three stages after the last row and break the bound. A cost engine built this way, with 64 accumulators summed at once, is planned at about 7,400 cells against about 5,500 for one with a plain transform (both estimates).
 
-Both bounds are held by assertions in ``bpr_seq`` on each job in all testbench runs, so a bench run fails on any job that breaks one. The first of them counts from the job start, three edges after the port transfer, so it is looser than the bound. ``make latency`` binds a monitor into the bench that counts both from the port events in every run, and gives a maximum of 8 cycles (mean 7.08 over the workload's 12 jobs) for the first window read and 10 cycles for the next centre (commit ``22e5a1b``).
+Both bounds are held by assertions on each job in all testbench runs, so a bench run fails on any job that breaks one. Both count clock edges. The first is checked in ``goral_bpr``, which sees the job port and the window reads (``win_rd_en``). It counts from the edge that transfers beat 7 to the edge at which the window SRAM takes the job's first read, and fails above 9. The previous job can still read at the hand-over edge itself, so only a later read is taken as the job's first. A job that reads nothing (an error, or no available position) is dropped at the next hand-over. The second bound is checked in ``bpr_seq``.
+
+The counters of the first assertion sit in a block that synthesis does not read (``ifndef SYNTHESIS``), because even unused logic can change how Yosys maps other modules. The older check in ``bpr_seq`` counts from the job start, three edges after the port transfer, and lets 10 cycles pass. It is kept for now, since removing it changed the mapped netlist. With both in place, the synthesized netlist is the same byte for byte as the one without the new assertion.
+
+``make latency`` binds a monitor into the bench that counts both bounds from the port events in every run. It gives a maximum of 8 cycles (mean 7.08 over the workload's 12 jobs) for the first window read and 10 cycles for the next centre (commit ``22e5a1b``, and the same on ``2a83b20`` with the new assertion). We checked that the assertion holds the bound exactly on copies of the RTL in which ``job_start`` comes one or two register stages later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job intake
+     - Monitor maximum
+     - Bench
+   * - as designed
+     - 8
+     - passes all 12 runs
+   * - one extra stage
+     - 9
+     - passes all 12 runs
+   * - two extra stages
+     - 10
+     - fails on the assertion in the 9 runs that reach 10
+
+With two extra stages, the assertion fails once for each job that the monitor counts at 10 cycles (1 in the workload run, 78 in the precision run). The older check in ``bpr_seq`` passes there.
 
 Precision
 ---------

@@ -923,8 +923,8 @@ module bpr_seq
       seq_free <= free_next;
   end
 
-  // Latency bounds. A job's first window read follows the transfer of its
-  // beat 7, two edges before job_start, within 9 cycles.
+  // Hand-over bound from job_start, which lets 10 cycles pass. The exact
+  // bound is held in goral_bpr. Removing this one changes the mapped netlist.
   logic       start_pending;
   logic [3:0] start_age;
 

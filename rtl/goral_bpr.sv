@@ -513,4 +513,41 @@ module goral_bpr
     .job_errors          (job_errors)
   );
 
+  // Hand-over to first window read
+  // Synthesis is kept from seeing these flops at all, because even unused
+  // logic can change how Yosys maps the rest of the design. The previous job
+  // can still read at the hand-over edge, so only a later read counts as the
+  // job's first. A job that never reads is dropped at the next hand-over.
+`ifndef SYNTHESIS
+  logic [2:0] port_beat;
+  logic       handover_seen;
+  logic       read_pending;
+  logic [3:0] read_age;
+
+  assign handover_seen = job_valid && job_ready && port_beat == 3'd7;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      port_beat <= 3'd0;
+    else if (job_valid && job_ready)
+      port_beat <= port_beat + 3'd1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      read_pending <= 1'b0;
+      read_age <= 4'd0;
+    end else if (handover_seen) begin
+      read_pending <= 1'b1;
+      read_age <= 4'd1;
+    end else if (win_rd_en != 2'b00) begin
+      read_pending <= 1'b0;
+    end else if (read_pending && read_age != 4'd15) begin
+      read_age <= read_age + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (rst_core) !(read_pending && win_rd_en != 2'b00) || read_age <= 4'd9);
+`endif
+
 endmodule

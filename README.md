@@ -57,7 +57,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 - Not signed off. Detailed routing of run route-1 was killed at 47 GB of memory in its second iteration (19,456 violations left at 70%), and that of run route-2, on 4.6% fewer cells, already held 32 GB at 20% of its first iteration when it was stopped, so the routed database, GDS, hand-off views, the whole `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending` and the scan shift on the final netlist are still to come. The RTL is not frozen yet.
 - Size. Synthesis gives 133,875 logic cells (run place-3) against about 50,000 planned, and the tree and repairs bring it to 162,902 cells (run route-2). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form. The router's memory follows this size.
 - Clock trees (runs cts-1 and route-2). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. Since run route-2 the scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608. The chains now hop across their bands, which added 4.3% of wire and 2,342 buffers in global routing's slew repair (34 minutes); buffering them on placement estimates is the next change.
-- The latency assertion in `bpr_seq` for the first window read counts from the job start, three edges after the port transfer, and starts at 2, so it allows 10 cycles and misses a stage added in job intake. The `latency` check counts from the port and stands in for it.
+- The first window read is now asserted in `goral_bpr` from the port transfer of beat 7, with the bound of 9, and a copy of the RTL with two extra stages in job intake fails on it in 9 of the 12 bench runs (specification, section Latency bounds). The older check in `bpr_seq`, from the job start, lets 10 cycles pass. It stays because removing its unused flops changed how Yosys mapped five modules (`bpr_seq`, `bpr_scale`, the L1 interpolator and one of its vertical filters, and the support check of the L1 temporal vector), while with it the synthesized netlist is the same byte for byte. It can go with the next change to the netlist. With the new assertion on top of commit `2a83b20`, the bench, coverage (98.9% of lines, 98.2% of branches) and mutants (30 of 30 and 20 of 20 caught) pass.
 - A weakness of the bench: in the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in the SATD compressor tree of cost engine 1, stuck at 1, survived. No legal residual was found that sets that bit (a search over single-row spectra, 30,000 structured tiles and a hill-climb over +/-255 tiles reached 32,640 at most), so it is probably unreachable, but no proof was made. The draw of commit `c6a7bfb` does not contain it and catches 30 of 30 and 20 of 20.
 - The bench's model marks a window buffer full at its last payload beat, three cycles before the interface specification does, so its check on an early beat 7 is that much looser.
 - The four-state reset check runs on the RTL in Icarus, which drops the RTL's concurrent assertions, and an RTL `if` can hide an unknown. The scan shift is two-state and without delays.
