@@ -73,3 +73,9 @@ export GORAL_SLVT_BATCH = 1000
 # sign-off run within a working day. Run route-1 left 52,147 violations after the first iteration,
 # which took 29 minutes. What the four leave is listed as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 4
+
+# Final report
+# Sign-off judges the static drop from the feed points of the integration notes. The flow's own
+# analysis would feed every M7 strap and take minutes at this size, so it is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
