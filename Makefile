@@ -144,10 +144,6 @@ $(route_global_RESULT): $(STAMPS)/route_global.sha256
 	$(ORFS) do-5_1_grt
 	$(RECORD)
 
-# Detailed routing runs on jemalloc. With the C library's allocator the router held 32 GB at a fifth
-# of its first iteration (run route-2), and its memory still grew with every part done.
-JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-
 route_RESULT = $(RESULTS)/5_route.odb
 route_FLOW = route
 route_INPUTS = $(route_global_RESULT)
@@ -155,8 +151,7 @@ route_INPUTS = $(route_global_RESULT)
 route: $(route_RESULT)
 
 $(route_RESULT): $(STAMPS)/route.sha256
-	test -f $(JEMALLOC)
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(RECORD)
 
 # Finishing and GDS

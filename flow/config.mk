@@ -69,10 +69,10 @@ export GORAL_SLVT_MARGIN_PS = 20
 export GORAL_SLVT_BATCH = 1000
 
 # Detailed routing
-# The first full pass stops detailed routing after four iterations, so that the layout reaches the
-# sign-off run within a working day. Run route-1 left 52,147 violations after the first iteration,
-# which took 29 minutes. What the four leave is listed as a routing miss.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The first full pass stops detailed routing after its first iteration, which took 62 minutes at
+# twelve threads in run route-3 and left 54,451 violations, so that the sign-off run can follow on
+# the same day. What it leaves is listed as a routing miss.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Final report
 # Sign-off judges the static drop from the feed points of the integration notes. The flow's own
