@@ -74,6 +74,9 @@ export GORAL_SLVT_BATCH = 1000
 # the same day. What it leaves is listed as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 1
 
+# The kit has no antenna diode cell, so repair after detailed routing could only route again.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Final report
 # Sign-off judges the static drop from the feed points of the integration notes. The flow's own
 # analysis would feed every M7 strap and take minutes at this size, so it is left out.
