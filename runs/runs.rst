@@ -150,3 +150,30 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      -
      -
+   * - route-3
+     - ``2a83b20``
+     - clock tree and repair, slew repair after the restitch
+     - +10.0
+     -
+     - -9.7
+     -
+     -
+     -
+   * - route-3
+     - ``2a83b20``
+     - global routing and repair
+     - +10.2
+     -
+     - no violation
+     - 0
+     -
+     -
+   * - route-3
+     - ``9598313``
+     - detailed routing on jemalloc, 12 threads, stopped in iteration 2
+     -
+     -
+     -
+     -
+     - 54,451 (iteration 1)
+     -
