@@ -69,9 +69,9 @@ export GORAL_SLVT_MARGIN_PS = 20
 export GORAL_SLVT_BATCH = 1000
 
 # Detailed routing
-# The first full pass stops detailed routing after its first iteration, which took 62 minutes at
-# twelve threads in run route-3 and left 54,451 violations, so that the sign-off run can follow on
-# the same day. What it leaves is listed as a routing miss.
+# The first full pass limits detailed routing, so that the sign-off run can follow on the same day.
+# At this setting the router runs its iterations 0 and 1 (run route-3). Iteration 0 took 72 minutes
+# at eight threads and left 54,451 violations. What the router leaves is listed as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # The kit has no antenna diode cell, so repair after detailed routing could only route again.

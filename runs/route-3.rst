@@ -1,11 +1,12 @@
 route-3: slew repair after the restitch, and the first detailed route
 ======================================================================
 
-The build folder was lost with its machine again, so this run rebuilt every stage from a clean build folder with the RTL of commit ``c6a7bfb`` (its netlist is the same byte for byte at the RTL freeze, commit ``d7b6946``) and the flow of commit ``b376f0b``. Synthesis, floorplan and placement came out as in run place-3, and the clock trees as in runs cts-1 and route-2. The flow changed in three ways since run route-2:
+The build folder was lost with its machine again, so this run rebuilt every stage from a clean build folder with the RTL of commit ``c6a7bfb`` (its netlist is the same byte for byte at the RTL freeze, commit ``d7b6946``) and the flow of commit ``77815c9``. Synthesis, floorplan and placement came out as in run place-3, and the clock trees as in runs cts-1 and route-2. The flow changed in three ways since run route-2:
 
 - the tree hook runs ``repair_design`` after the scan chains are stitched again by leaf, on placement estimates, before timing repair
-- global and detailed routing are separate make stages, and detailed routing runs on jemalloc
-- detailed routing stops after four iterations for this first full pass
+- global and detailed routing are separate make stages
+- detailed routing is limited for this first full pass (first to four iterations on jemalloc, then, as described below, to two with the C library's allocator)
+- no antenna repair after detailed routing
 
 .. image:: route-3.png
 
@@ -72,10 +73,10 @@ The congestion picture (``scripts/congestion_picture.py``) shows the busy channe
 
 .. image:: route-3-congestion.png
 
-Detailed routing on jemalloc
-----------------------------
+Detailed routing
+----------------
 
-Run route-2 stopped its detailed route at 32 GB, a fifth into the first iteration, with memory still growing as the iteration went on. That looked like the C library's allocator keeping what the router's threads had freed, so this run preloaded jemalloc and used twelve threads. Memory rose and fell with the router's batches, from 7.5 GB at 20% to 35.5 GB at 90%, and peaked at 42.9 GB. The first iteration left 54,451 violations, mostly on M2 and M3, but it took 62 minutes and 11 hours of processor time, against 29 minutes and 3.7 hours at eight threads with the C library's allocator in run route-1::
+Run route-2 stopped its detailed route at 32 GB, a fifth into the first iteration, with memory still growing as the iteration went on. That looked like the C library's allocator keeping what the router's threads had freed, so this run first preloaded jemalloc and used twelve threads. Memory rose and fell with the router's batches, from 7.5 GB at 20% to 35.5 GB at 90%, and peaked at 42.9 GB. Iteration 0 left 54,451 violations, mostly on M2 and M3::
 
     [INFO DRT-0199]   Number of violations = 54451.
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
@@ -84,4 +85,34 @@ Run route-2 stopped its detailed route at 32 GB, a fifth into the first iteratio
     Recheck             52   9309      0   5495      0   1069      0    236      0     67      0      4
     [INFO DRT-0267] cpu time = 11:06:53, elapsed time = 01:01:51, memory = 4958.01 (MB), peak = 42900.83 (MB)
 
-Other jobs held two to four cores during that hour, so part of the difference may be threads waiting on each other rather than the allocator. Neither cause was isolated. At that pace the four iterations would not have reached sign-off on the same day, so the route was stopped in its second iteration. jemalloc was dropped, and detailed routing now stops after its first iteration at eight threads for this first full pass. The kit has no antenna diode cell, so the antenna repair after detailed routing, which could only route again, is skipped as well, and the antenna check is left to the sign-off run.
+At about an hour an iteration, the four iterations asked for would not have reached sign-off on the same day, so that route was stopped in iteration 1. We took the three times longer processor time than in run route-1 (3.7 hours at eight threads) for a cost of jemalloc, dropped it, and started detailed routing again at eight threads with the C library's allocator and a lower iteration limit. That run gave the same 54,451 violations after iteration 0, but took longer and peaked higher::
+
+    [INFO DRT-0267] cpu time = 09:13:52, elapsed time = 01:12:27, memory = 44028.91 (MB), peak = 46874.45 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration 0
+     - jemalloc, 12 threads
+     - C library, 8 threads
+   * - elapsed (min)
+     - 62
+     - 72
+   * - processor time (h)
+     - 11.1
+     - 9.2
+   * - peak memory (GB)
+     - 42.9
+     - 46.9
+   * - violations
+     - 54,451
+     - 54,451
+
+So jemalloc was not the cause of the long processor time. This netlist, whose scan chains hop across their bands, costs the router about 9 hours of processor time an iteration, against 3.7 for the netlist of run route-1 with chains by location, and jemalloc held less memory at more threads. Going back to it is the next change to the route stage.
+
+The limit of one (``DETAILED_ROUTE_END_ITERATION``) still lets the router run iterations 0 and 1, so the second iteration was running at the time of this record, with memory at 45 GB of the machine's 47 and swap in reserve. The routed database, the GDS and the sign-off run come from it. The kit has no antenna diode cell, so the antenna repair after detailed routing, which could only route again, is skipped, and the antenna check is left to the sign-off run.
+
+Not done
+--------
+
+No detailed route has finished, so nothing here is extracted or judged by the sign-off command on a routed database. The shift simulation through the chains of the final netlist, ``check-cells`` and the hand-off views were not run. ``check-plan`` (utilization 54.9%), ``reset-x`` and ``latency`` (maxima 8 and 10 cycles) passed.

@@ -170,10 +170,19 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
    * - route-3
      - ``9598313``
-     - detailed routing on jemalloc, 12 threads, stopped in iteration 2
+     - detailed routing on jemalloc, 12 threads, stopped in iteration 1
      -
      -
      -
      -
-     - 54,451 (iteration 1)
+     - 54,451 (iteration 0)
+     -
+   * - route-3
+     - ``77815c9``
+     - detailed routing at 8 threads, iteration 0 done, iteration 1 running
+     -
+     -
+     -
+     -
+     - 54,451 (iteration 0)
      -
