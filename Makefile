@@ -144,6 +144,10 @@ $(route_global_RESULT): $(STAMPS)/route_global.sha256
 	$(ORFS) do-5_1_grt
 	$(RECORD)
 
+# Detailed routing runs on jemalloc. In run route-3 its iteration 0 took 62 minutes and peaked at
+# 42.9 GB at twelve threads, and 72 minutes and 46.9 GB at eight with the C library's allocator.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 route_RESULT = $(RESULTS)/5_route.odb
 route_FLOW = route
 route_INPUTS = $(route_global_RESULT)
@@ -151,7 +155,8 @@ route_INPUTS = $(route_global_RESULT)
 route: $(route_RESULT)
 
 $(route_RESULT): $(STAMPS)/route.sha256
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	test -f $(JEMALLOC)
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(RECORD)
 
 # Finishing and GDS

@@ -108,7 +108,7 @@ At about an hour an iteration, the four iterations asked for would not have reac
      - 54,451
      - 54,451
 
-So jemalloc was not the cause of the long processor time. This netlist, whose scan chains hop across their bands, costs the router about 9 hours of processor time an iteration, against 3.7 for the netlist of run route-1 with chains by location, and jemalloc held less memory at more threads. Going back to it is the next change to the route stage.
+So jemalloc was not the cause of the long processor time. This netlist, whose scan chains hop across their bands, costs the router about 9 hours of processor time an iteration, against 3.7 for the netlist of run route-1 with chains by location, and jemalloc held less memory at more threads, so the route stage goes back to it (Makefile, after this run).
 
 The limit of one (``DETAILED_ROUTE_END_ITERATION``) still lets the router run iterations 0 and 1, so the second iteration was running at the time of this record, with memory at 45 GB of the machine's 47 and swap in reserve. The routed database, the GDS and the sign-off run come from it. The kit has no antenna diode cell, so the antenna repair after detailed routing, which could only route again, is skipped, and the antenna check is left to the sign-off run.
 

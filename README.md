@@ -29,7 +29,7 @@ The bench, mutants (30 of 30 and 20 of 20 caught) and coverage (98.9% of lines, 
 
 ## Using it
 
-The tools the project needs are the machine's sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, Yosys with `read_slang`, Verilator 5 and the ASAP7 platform it ships.
+The tools the project needs are the machine's sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, Yosys with `read_slang`, Verilator 5, the ASAP7 platform it ships, and jemalloc (Debian's `libjemalloc2`), on which detailed routing runs.
 
 The test command, which CI runs, is
 
@@ -55,7 +55,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 ## Open items
 
 - Not signed off. No detailed route has finished. For this first full pass detailed routing is limited to its iterations 0 and 1 (`DETAILED_ROUTE_END_ITERATION = 1`), so the routed database will carry thousands of spacing and short violations (run route-3). The full `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending`, the scan shift on the final netlist, `check-cells` and the hand-off views follow from that database.
-- Detailed routing time. Iteration 0 takes 62 to 72 minutes on 163,000 cells, 9 to 11 hours of processor time, and leaves 54,451 violations (run route-3). With jemalloc at twelve threads it peaked at 42.9 GB, with the C library's allocator at eight threads at 46.9 GB of the machine's 47. The netlist of run route-1, with chains by location, took 3.7 hours of processor time. A clean route needs several more iterations, each about as long, which is the size item again.
+- Detailed routing time. Iteration 0 takes 62 to 72 minutes on 163,000 cells, 9 to 11 hours of processor time, and leaves 54,451 violations (run route-3). With jemalloc at twelve threads it peaked at 42.9 GB, with the C library's allocator at eight threads at 46.9 GB of the machine's 47. The netlist of run route-1, with chains by location, took 3.7 hours of processor time. The route stage runs on jemalloc again after this run. A clean route needs several more iterations, each about as long, which is the size item again.
 - Size. Synthesis gives 141,910 cells (sign-off's count at the RTL freeze) against about 50,000 planned, and the tree and repairs bring it to 163,131 cells (run route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - Clock trees (runs cts-1, route-2 and route-3). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. The scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608, and since run route-3 the long scan hops this makes are buffered right after the restitch (2,463 buffers in one minute, against 34 minutes after global routing in run route-2).
 - Sign-off's `rtl` check, tried on the globally routed netlist, pairs registers by name and fails on 4,780 of 14,762 registers and 66 SRAM inputs, while it proves all 172 outputs equal to the RTL, and `equiv` proves the netlist equal to the synthesized one. Yosys widens unpacked arrays into wider words (the netlist's `cost_l0.hadamard.butterfly[1][0..9]` holds the RTL's `butterfly[4]`) and keeps one of several equal registers under its own name (`interp_l0.span_select[0][0]` for eight copies), and the check pairs the wrong bits and leaves the true partners without one. Reading the RTL with `--no-implicit-memories` in synthesis would probably avoid the first kind. It changes the netlist, so it waits for the next netlist change.
