@@ -115,4 +115,7 @@ The limit of one (``DETAILED_ROUTE_END_ITERATION``) still lets the router run it
 Not done
 --------
 
-No detailed route has finished, so nothing here is extracted or judged by the sign-off command on a routed database. The shift simulation through the chains of the final netlist, ``check-cells`` and the hand-off views were not run. ``check-plan`` (utilization 54.9%), ``reset-x`` and ``latency`` (maxima 8 and 10 cycles) passed.
+No detailed route has finished, so nothing here is extracted or judged by the sign-off command on a routed database. The shift simulation through the chains of the final netlist and the hand-off views were not run. ``check-plan`` (utilization 54.9%), ``reset-x`` and ``latency`` (maxima 8 and 10 cycles) passed, and ``check-cells`` passed on the globally routed database::
+
+    PASS SLVT share 29.01% (47320 of 163131 cells)
+    REPORT hold buffers 2.00% of cell area (5863 cells, 436.8 of 21831.5 um2), judged on the ECO

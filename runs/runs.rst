@@ -167,7 +167,7 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - no violation
      - 0
      -
-     -
+     - 21,832
    * - route-3
      - ``9598313``
      - detailed routing on jemalloc, 12 threads, stopped in iteration 1
