@@ -37,7 +37,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan plan check together with its deliberately broken input.
 
-`make route-global`, `make route`, `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. Neither `make signoff` nor `make views` has been run to the end yet. In run route-3, `check-plan`, `reset-x` and `latency` passed.
+`make route-global`, `make route`, `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. Neither `make signoff` nor `make views` has been run to the end yet. In run route-3, `check-plan`, `reset-x` and `latency` passed, and `check-cells` passed on the globally routed database (SLVT 29.01%, hold buffers 2.00% of cell area).
 
 ## Layout
 
@@ -54,7 +54,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 ## Open items
 
-- Not signed off. No detailed route has finished. For this first full pass detailed routing is limited to its iterations 0 and 1 (`DETAILED_ROUTE_END_ITERATION = 1`), so the routed database will carry thousands of spacing and short violations (run route-3). The full `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending`, the scan shift on the final netlist, `check-cells` and the hand-off views follow from that database.
+- Not signed off. No detailed route has finished. For this first full pass detailed routing is limited to its iterations 0 and 1 (`DETAILED_ROUTE_END_ITERATION = 1`), so the routed database will carry thousands of spacing and short violations (run route-3). The full `signoff run` in `func` and `shift`, `runs/signoff.csv`, `signoff/pending`, the scan shift on the final netlist, `check-cells` on the final database and the hand-off views follow from that database.
 - Detailed routing time. Iteration 0 takes 62 to 72 minutes on 163,000 cells, 9 to 11 hours of processor time, and leaves 54,451 violations (run route-3). With jemalloc at twelve threads it peaked at 42.9 GB, with the C library's allocator at eight threads at 46.9 GB of the machine's 47. The netlist of run route-1, with chains by location, took 3.7 hours of processor time. The route stage runs on jemalloc again after this run. A clean route needs several more iterations, each about as long, which is the size item again.
 - Size. Synthesis gives 141,910 cells (sign-off's count at the RTL freeze) against about 50,000 planned, and the tree and repairs bring it to 163,131 cells (run route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - Clock trees (runs cts-1, route-2 and route-3). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. The scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608, and since run route-3 the long scan hops this makes are buffered right after the restitch (2,463 buffers in one minute, against 34 minutes after global routing in run route-2).
