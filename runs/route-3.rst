@@ -110,7 +110,7 @@ At about an hour an iteration, the four iterations asked for would not have reac
 
 So jemalloc was not the cause of the long processor time. This netlist, whose scan chains hop across their bands, costs the router about 9 hours of processor time an iteration, against 3.7 for the netlist of run route-1 with chains by location, and jemalloc held less memory at more threads, so the route stage goes back to it (Makefile, after this run).
 
-The limit of one (``DETAILED_ROUTE_END_ITERATION``) still lets the router run iterations 0 and 1, so the second iteration was running at the time of this record, with memory at 45 GB of the machine's 47 and swap in reserve. The routed database, the GDS and the sign-off run come from it. The kit has no antenna diode cell, so the antenna repair after detailed routing, which could only route again, is skipped, and the antenna check is left to the sign-off run.
+The limit of one (``DETAILED_ROUTE_END_ITERATION``) still lets the router run iterations 0 and 1, so the second iteration started, with memory at 45 GB of the machine's 47 and swap in reserve. It was stopped unfinished to land this record, so the run has no routed database, GDS or sign-off run. The kit has no antenna diode cell, so the antenna repair after detailed routing, which could only route again, is skipped, and the antenna check is left to the sign-off run.
 
 Not done
 --------

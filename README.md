@@ -6,7 +6,7 @@ goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast e
 
 The picture is the globally routed design of run route-3 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
-**The design is not signed off.** The RTL is frozen at commit `d7b6946`. Run route-3 took the design through the clock tree and global routing without overflow. Its detailed routing has finished one of its two iterations (54,451 violations), and the GDS and the full sign-off run follow from it.
+**The design is not signed off.** The RTL is frozen at commit `d7b6946`. Run route-3 took the design through the clock tree and global routing without overflow. Its detailed routing finished iteration 0 (54,451 violations) and was stopped in iteration 1, so there is no routed database, GDS or full sign-off run yet.
 
 ## Targets and results
 
