@@ -85,7 +85,7 @@ Ports
      - in, out
      - 16, 16
      -
-     - Scan chain inputs and outputs. They are stitched by the layout flow, and ``scan_out`` reads 0 in the RTL.
+     - Scan chain inputs and outputs. They are stitched by the layout flow. ``scan_out`` reads 0 in the RTL, and in the layout each bit follows the last flop of its chain, so in functional operation its value has no meaning.
 
 Every transfer on the fill, job and result ports happens at a rising edge of ``clk_core`` where both valid and ready are 1. A sender holds valid and data stable until the transfer. goral-bpr never makes its valid depend on its ready input. The fill and job ports have no ordering between each other.
 

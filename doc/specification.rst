@@ -279,7 +279,7 @@ Test
 
 The modes are ``func`` and ``shift``. Scan is full, so all flops are scan flops (``SDFH`` cells), and the clock gates are ICG cells whose test enable is ``scan_en``. The kit's stock settings exclude both kinds of cell, so the flow enables them. In ``shift`` both clocks run at 5.0 ns with their edges aligned.
 
-There are 16 chains. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. In the RTL, ``scan_out`` reads 0.
+There are 16 chains. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. In the RTL, ``scan_out`` reads 0, which an assertion in the top checks. In the layout each bit follows the last flop of its chain, also in functional operation.
 
 The chains are stitched twice. After global placement they are stitched by location, so that the placer and the early checks see every scan path. After the clock tree they are stitched again by clock leaf: each core chain takes whole leaf nets in a band of the die, south to north, and visits its leaves from the latest clock arrival to the earliest. A shift hop between two leaves then never captures on a later clock than it launches, and within one leaf the clocks differ by a few picoseconds. The first stitching hopped between leaves up to 100 ps apart, and hold repair before global routing had placed 6,874 hold buffers (runs cts-1 and route-1). Stitched by leaf, the same repairs placed 608 (run route-2). In run route-2 the 15 core chains hold 958 to 972 flops each and chain 15 holds the 859 ctl flops.
 

@@ -548,6 +548,11 @@ module goral_bpr
   end
 
   assert property (@(posedge clk_core) disable iff (rst_core) !(read_pending && win_rd_en != 2'b00) || read_age <= 4'd9);
+
+  // Scan outputs before stitching
+  // Only the RTL holds them at 0. In the layout each one follows the last flop of its chain, so the
+  // check lives here and not in the testbench, which also runs on the final netlist.
+  assert property (@(posedge clk_core) scan_out == 16'd0);
 `endif
 
 endmodule

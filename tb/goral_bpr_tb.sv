@@ -367,9 +367,6 @@ module goral_bpr_tb;
       end else
         beat7_wait = 0;
 
-      if (scan_out !== '0)
-        fail($sformatf("scan_out %04x, must read 0 in functional operation", scan_out));
-
       // Result port rules
       if (res_valid && port.expected.size() == 0)
         fail($sformatf("res_valid with no descriptor handed over, data %032x", res_data));
