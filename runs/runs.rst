@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something, with its record. WNS, TNS and hold are at SS from ``scripts/placed_timing.tcl`` with ideal clocks until a clock tree exists. Overflow is the global placer's until a run reaches global routing, then the router's. From run cts-1 on, slacks are the flow's own at both corners with propagated clocks, on placement or global-routing estimates. Area is the standard-cell area of the stage (no macros, taps or fill). DRC is not counted before detailed routing.
+Every run that decided something, with its record. WNS, TNS and hold are at SS from ``scripts/placed_timing.tcl`` with ideal clocks until a clock tree exists. Overflow is the global placer's until a run reaches global routing, then the router's. From run cts-1 on, slacks are the flow's own at both corners with propagated clocks, on placement or global-routing estimates, until the sign-off row of run route-4, whose slacks are sign-off's, extracted, with hold at its worst corner. Area is the standard-cell area of the stage (no macros, taps or fill). DRC is not counted before detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +186,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      - 54,451 (iteration 0)
      -
+   * - route-4
+     - ``77815c9``
+     - detailed routing, iterations 0 and 1, at 14 threads
+     -
+     -
+     -
+     -
+     - 9,372 (router, after iteration 1)
+     -
+   * - route-4
+     - ``ed03a92``
+     - GDS and the whole sign-off run, both modes (sign-off's figures, extracted)
+     - +7.2
+     - 0
+     - -18.4 (FF)
+     - 0
+     - 8,375 router markers; 243 deck markers on 175 of 875 windows
+     - 21,832
