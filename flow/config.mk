@@ -70,8 +70,9 @@ export GORAL_SLVT_BATCH = 1000
 
 # Detailed routing
 # The first full pass limits detailed routing, so that the sign-off run can follow on the same day.
-# At this setting the router runs its iterations 0 and 1 (run route-3). Iteration 0 took 72 minutes
-# at eight threads and left 54,451 violations. What the router leaves is listed as a routing miss.
+# At this setting the router runs its iterations 0 and 1. At fourteen threads they took 46 and 61
+# minutes and left 54,451 and then 9,372 violations (run route-4). What the router leaves is listed
+# as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # The kit has no antenna diode cell, so repair after detailed routing could only route again.

@@ -97,12 +97,26 @@ The worst hold path is a scan hop from cost engine 1 into interpolator 1. It alr
 
 Slew. 230 of the 400 pins over 150 ps at SS are loads of four nets in the window store with fanouts of 57 to 110 (``win/net41153``, driven by a BUFx10, has 76 of them). The router took them mostly on M2 and M3, which the flow's estimate does not foresee, and the flow's slew repair ran without margin. Most of the rest are clock pins: the leaf buffers of the register slave's trunk (``clkbuf_leaf_*_clk_core_trunk_4_regs/A``, up to 255 ps) and two SRAM spine buffers.
 
+Power and IR drop, run again
+----------------------------
+
+With the testbench change of commit ``8e3c6f9``, ``signoff run --only gatesim,power,ir --record`` on the same database (``build/signoff/power-ir``) gave::
+
+    PASS  power        4 of 4 items passed, 1231 s
+    PASS  gatesim      24 of 24 items passed, 1249 s
+    FAIL  ir           0 of 2 items passed, 2162 s
+            fail drop/VDD: 3.1989 % (at most 2), 20.2 mV at clkbuf_3_4__f_interp_l0/history_clk (103.464, 191.43)
+            fail drop/VSS: 2.7608 % (at most 2), 17.4 mV at src/g_ram[0].u_sram/u_ram (172.952, 12.576)
+
+Power on the workload at SS is 181.4 mW: 117.4 mW in the SRAMs, 30.9 mW combinational, 19.2 mW in the clock network, 13.9 mW sequential, with 6.3 mW of leakage. The SRAM figure is each view's own power with the sheet's 3.5 mW (64x256) or 2 mW (128x64) added, as the configuration asks, so it is an estimate, and the sheet's figures alone would give 60 mW. Only 50 of the 412,062 VDD nodes lie below 98% of the supply, all in the first row above window column B, whose top edge is at 189.36 um, between x = 103 and 107 um. The grid there has not been traced yet. The worst VSS node is at the first source SRAM.
+
 Fixes that follow
 -----------------
 
 - A routing-aware fanout and slew margin in the repair after the tree, for the window store's select nets.
 - More buffers on the register slave's trunk, whose leaves are the farthest from the centre tap.
 - A hold margin that holds after extraction, or a hold repair after detailed routing, as a scripted stage on the routed database.
+- The grid above window column B, and the drop at the source SRAMs.
 - Detailed routing to convergence. Before that, the global router should leave more of M2 and M3 to pin access, which is where the markers are.
 - Sign-off's ``gatesim`` on the final netlist failed every run on the testbench's check that ``scan_out`` reads 0, which the interface specification states for the RTL alone. Commit ``8e3c6f9`` moves that check into an assertion in the RTL top, which a copy with ``scan_out`` at 1 fails in all 12 bench runs, and the synthesized netlist stays the same byte for byte. ``signoff run --only gatesim`` on the same final netlist then passed all 24 runs.
 

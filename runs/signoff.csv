@@ -9,6 +9,7 @@ goral_bpr,excepted_endpoints,0
 goral_bpr,exceptions,2
 goral_bpr,hold_slack_ns,-0.018399
 goral_bpr,period_ns,0.889
+goral_bpr,power_mw,181.449
 goral_bpr,setup_slack_ns,0.007224
 goral_bpr,synth_cells,141909
 goral_bpr,timed_endpoints,70460
