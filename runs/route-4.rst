@@ -110,6 +110,48 @@ With the testbench change of commit ``8e3c6f9``, ``signoff run --only gatesim,po
 
 Power on the workload at SS is 181.4 mW: 117.4 mW in the SRAMs, 30.9 mW combinational, 19.2 mW in the clock network, 13.9 mW sequential, with 6.3 mW of leakage. The SRAM figure is each view's own power with the sheet's 3.5 mW (64x256) or 2 mW (128x64) added, as the configuration asks, so it is an estimate, and the sheet's figures alone would give 60 mW. Only 50 of the 412,062 VDD nodes lie below 98% of the supply, all in the first row above window column B, whose top edge is at 189.36 um, between x = 103 and 107 um. The grid there has not been traced yet. The worst VSS node is at the first source SRAM.
 
+A trial of global-routing layer adjustments
+------------------------------------------
+
+Since the markers sit on M2 and M3, one trial ran global and detailed routing again from the tree of run route-3 in a scratch copy of the flow, with three lines added ahead of global routing and detailed routing stopped after iteration 0. They leave half of M2 and 40% of M3 to pin access, against the platform's 25% on every layer::
+
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.40
+    set_global_routing_layer_adjustment M4-M7 0.25
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-3 and route-4
+     - trial
+   * - global routing overflow
+     - 0
+     - 0
+   * - global-route demand on M2 and M3 (gcell tracks)
+     - 565,616 and 704,302
+     - 432,736 and 610,237
+   * - global routing wire length (um)
+     - 1,554,455
+     - 1,586,567
+   * - slew violations found after global routing
+     - 55
+     - 144
+   * - setup slack after the repair after global routing (flow's own)
+     - +10.2 ps
+     - +10.1 ps
+   * - global-routing stage
+     - 32 min
+     - 35 min
+   * - detailed routing, iteration 0, at 14 threads
+     - 54,451 violations, 46.5 min, 10.1 h of processor time
+     - 44,962 violations, 44.4 min, 9.4 h of processor time
+   * - M2 shorts and eolKeepOut after iteration 0
+     - 4,979 and 17,811
+     - 2,719 and 14,487
+
+The trial cuts the markers after iteration 0 by 17% and the M2 shorts by 45%, for 2% more wire. Later iterations of the trial were not run, and the setting is not in the committed flow yet.
+
 Fixes that follow
 -----------------
 
@@ -117,7 +159,7 @@ Fixes that follow
 - More buffers on the register slave's trunk, whose leaves are the farthest from the centre tap.
 - A hold margin that holds after extraction, or a hold repair after detailed routing, as a scripted stage on the routed database.
 - The grid above window column B, and the drop at the source SRAMs.
-- Detailed routing to convergence. Before that, the global router should leave more of M2 and M3 to pin access, which is where the markers are.
+- Detailed routing to convergence, with the global router leaving more of M2 and M3 to pin access, which is where the markers are (trial above).
 - Sign-off's ``gatesim`` on the final netlist failed every run on the testbench's check that ``scan_out`` reads 0, which the interface specification states for the RTL alone. Commit ``8e3c6f9`` moves that check into an assertion in the RTL top, which a copy with ``scan_out`` at 1 fails in all 12 bench runs, and the synthesized netlist stays the same byte for byte. ``signoff run --only gatesim`` on the same final netlist then passed all 24 runs.
 
 .. list-table::

@@ -60,7 +60,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 ## Open items
 
-- Not signed off (run route-4, SIGNOFF FAIL). Every miss is in `signoff/pending` with its figure. Detailed routing was limited to its iterations 0 and 1 (`DETAILED_ROUTE_END_ITERATION = 1`), and the 9,372 violations it left give the routing, DRC and LVS misses. The route stage took 1 h 55 min at fourteen threads on jemalloc (24.2 h of processor time, 44.4 GB at its peak). Iteration 0 took 46 minutes and left 54,451 violations, iteration 1 took 61 minutes. Two thirds of what is left lies on M2, beside the SRAM pin edges of the interpolator columns.
+- Not signed off (run route-4, SIGNOFF FAIL). Every miss is in `signoff/pending` with its figure. Detailed routing was limited to its iterations 0 and 1 (`DETAILED_ROUTE_END_ITERATION = 1`), and the 9,372 violations it left give the routing, DRC and LVS misses. The route stage took 1 h 55 min at fourteen threads on jemalloc (24.2 h of processor time, 44.4 GB at its peak). Iteration 0 took 46 minutes and left 54,451 violations, iteration 1 took 61 minutes. Two thirds of what is left lies on M2, beside the SRAM pin edges of the interpolator columns. A trial that kept half of M2 and 40% of M3 out of global routing left 44,962 violations after iteration 0 instead of 54,451, with 45% fewer M2 shorts (run route-4, trial section). It is not in the committed flow yet.
 - Hold misses after extraction by up to 18.4 ps at FF on 26 endpoints, mostly scan hops between units, and 400 pins miss the 150 ps transition limit at SS, 230 of them on four window-store nets with fanouts of 57 to 110 (run route-4). The flow's hold and slew repairs ran on placement and global-routing estimates without a margin that survives routing. A fanout limit and slew margin in the repair after the tree, a hold margin that holds after extraction, and a hold repair on the routed database as a scripted stage come next.
 - Clock slew. 108 of 15,346 clock pins exceed 60 ps at TT (141 ps at worst), behind the long trunk to the register slave in the north-west corner and at the interpolator filter clocks (run route-4).
 - Static IR drop. Power and IR drop did not run in the whole run of route-4, since the workload that gives their activity stopped on the `scan_out` check. Run again at commit `8e3c6f9` on the same database, power passed (181.4 mW) and the drop reached 3.20% on VDD and 2.76% on VSS against 2%. Only 50 of 412,062 VDD nodes lie over 2%, all in the first row above window column B (the grid there is not traced yet), and the worst VSS node is at the first source SRAM. The configuration adds the sheet's SRAM powers (3.5 and 2 mW) to what their views state, which gives 117.4 mW for the 18 SRAMs against the 60 mW that the sheet's figures give alone.
