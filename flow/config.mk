@@ -80,16 +80,15 @@ export DETAILED_ROUTE_END_ITERATION = 24
 
 # Repair on the routed database
 # Slew, setup and hold are repaired on extracted parasitics. If that changed any cell, or the first
-# pass left markers, the router runs again from the routes that it left. Its first three iterations
-# route only the nets without wires, and each took about 42 minutes at fourteen threads in a trial
-# on the database of run route-4. Iterations 3 to 8 then repair the markers, so that the stage takes
-# about three hours.
+# pass left markers, the router runs again from the routes that it left: one iteration for the nets
+# without wires, which visits the whole die (42 minutes at fourteen threads on the database of run
+# route-4), then at most 20 iterations on the markers alone.
 export PRE_FILLCELL_TCL = flow/route_repair.tcl
 export GORAL_MAX_TRANSITION_PS = 150
 export GORAL_REPAIR_SLEW_MARGIN = 10
 export GORAL_REPAIR_SETUP_MARGIN_PS = 5
 export GORAL_REPAIR_HOLD_MARGIN_PS = 10
-export GORAL_REPAIR_ROUTE_END_ITERATION = 8
+export GORAL_REPAIR_ROUTE_STEPS = 20
 
 # The kit has no antenna diode cell, so repair after detailed routing could only route again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

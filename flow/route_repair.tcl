@@ -199,17 +199,43 @@ puts "route_repair: $guided nets given guides"
 orfs_write_db $::env(RESULTS_DIR)/5_3_route_repair.odb
 
 # Detailed routing, second pass
-# The router keeps every routed net as it is in its first three iterations and routes only the
-# nets without wires. From the fourth on it repairs the markers, old and new. Those three iterations
-# took about 42 minutes each here, so the pass is left out when nothing changed and the first pass
-# left no marker.
+# Given a routed database, the router's own schedule keeps every routed net in its first three
+# iterations and routes only the nets without wires, so the markers wait for the fourth. Its first
+# iteration visits the whole die whatever changed (42 minutes at fourteen threads in run route-5).
+# We step the router ourselves: one such iteration, then the marker iterations of its schedule
+# (the fourth to the 25th, without its rip-up-all rounds) until no marker is left. The pass is left
+# out when nothing changed and the first pass left no marker.
 set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "route_repair: $markers markers left by the first pass"
 if {[dict size $stale] > 0 || $markers > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt \
-        -droute_end_iter $::env(GORAL_REPAIR_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5
+    detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt -verbose 1
+
+    # Step arguments: size, offset, maze rounds, costs of a route shape, a marker and a fixed
+    # shape, marker decay, rip-up mode (0 markers only, 3 unrouted nets only), follow guides
+    set shape_cost 8
+    set marker_cost 32
+    drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+    puts "route_repair: [drt::detailed_route_num_drvs] markers after routing the changed nets"
+
+    # Offset, then route-shape and fixed-shape cost as multiples of the shape cost
+    set schedule {
+         0 1  2   -1 1  2   -2 1  2   -3 1  2   -4 1  2   -5 1  2   -6 1  2
+         0 2  3   -1 2  3   -2 2  3   -3 2  3   -4 2  3   -5 2  4   -6 2  4
+         0 4  4   -1 4  4   -2 4 10   -3 4 10   -4 4 10   -6 4 10
+    }
+    set steps 0
+    foreach {offset route_factor fixed_factor} $schedule {
+        if {[drt::detailed_route_num_drvs] == 0 || $steps >= $::env(GORAL_REPAIR_ROUTE_STEPS)} {
+            break
+        }
+        drt::step_dr 7 $offset 8 [expr {$route_factor * $shape_cost}] $marker_cost \
+            [expr {$fixed_factor * $shape_cost}] 0.95 0 0
+        incr steps
+        puts "route_repair: [drt::detailed_route_num_drvs] markers after marker step $steps"
+    }
+    drt::step_end
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_route_antennas.log
 if {![design_is_routed]} {
