@@ -27,8 +27,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 # With a halo of 2 um north and south, the core's M5 straps ended 9 nm below the rail of the first
 # row past each SRAM, too short to enclose a via. That rail was then fed only from beyond the SRAM's
 # ends and dropped 3.2% (run route-4). With 1 um, pdngen places the via stack on that rail too.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_128x64} -voltage_domains CORE \
-    -halo {2 1 2 1}
+define_pdn_grid -name sram -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {2 1 2 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Sign-off's drop analysis feeds each SRAM's whole current in at its centre. Over the 64x256 a strap
+# pair passes there already. Over the 128x64, 16.72 um wide, the nearest straps were 2.7 um away
+# along its 96 nm supply pins, and VSS dropped 17.4 mV there (run route-4). Its grid starts 2.844 um
+# in, on the same M5 track grid, so that a pair stands either side of the centre at 8.36 um.
+define_pdn_grid -name source_sram -macro -cells fakeram7_128x64 -voltage_domains CORE \
+    -halo {2 1 2 1}
+add_pdn_stripe -grid source_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.844
+add_pdn_connect -grid source_sram -layers {M4 M5}
+add_pdn_connect -grid source_sram -layers {M5 M6}
