@@ -65,7 +65,7 @@ What was not run or is not settled
 
 - The second router pass did not run to its end, so there is no routed result of this stage, no fill and no sign-off run on it. Whether the guides give a clean route is open.
 - The slacks after repair time the changed nets without wires, so they are optimistic for those nets. Sign-off has not judged them.
-- The stage counts 1,823 added cells, while the repair commands report 563 buffers and copies (213 + 344 + 6). The difference has not been traced.
+- The stage counts 1,823 added cells, while the repair commands report 563 buffers and copies (213 + 344 + 6). A later comparison of the instance names in ``5_2_route.odb`` and the stage's ``5_3_route_repair.odb`` (171,384 and 173,207 cells, none removed) found 1,604 new ``hold*`` cells (1,601 of them ``HB4xp67_ASAP7_75t_R``), 165 ``wire*`` and 48 ``load_slew*`` buffers and the 6 copies. So hold repair added 1,604 delay cells where its summary line reads 344 hold buffers, and the stage's own count is the one to use.
 - Between the first timing and hold repair, hold worsened from -18.4 ps to -77.1 ps (``interp_l0/capture_data[85]``, read against the 10 ps margin). The clock-buffer copies, which move some leaves earlier, are the likely cause, but it was not traced. Hold repair cleared it in the flow's timing.
 
 Before and after, on the stage's extraction of the route of run route-4:
