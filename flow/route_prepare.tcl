@@ -14,12 +14,18 @@ puts "route_prepare: $renamed nets renamed"
 
 # Global routing layers
 # Pin access needs M2 and M3, which held two thirds of the router's markers in run route-4, so half of
-# M2 and 40% of M3 are kept from global routes. Trunk and branch clock nets go on M5 to M7, where the
-# tree's wires were estimated, since on M4 and below their loads saw up to 255 ps of slew.
+# M2 and 40% of M3 are kept from global routes.
+# In run route-4 clock nets routed on M2 to M4 gave their loads up to 255 ps of slew. Run route-6 kept
+# them on M5 to M7, which left M6 as their only horizontal layer, and over the SRAM columns it is full
+# of straps and crossing buses. Clock nets there got guides up to 4.6 times their half perimeter, and
+# on those estimates hold missed by up to 265 ps on 2,670 endpoints at FF, against 24 ps on 36 in run
+# route-4. They now go on M4 to M7. M4 has the resistance of M5 (20.3 and 19.3 ohm/um in the
+# platform's figures), where the tree's wires were estimated, and M2 and M3 (46.2 and 36.3) stay
+# closed to them.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4-M7 0.25
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The tree is built, so clocks are propagated, and clock wires are estimated on M5 as in the tree.
 set_propagated_clock [all_clocks]

@@ -69,7 +69,41 @@ Global routing with the new layer adjustments and clock layers ended without ove
     M7             1415034        100813            7.12%             0 /  0 /  0
     Total          8855080       2409649           27.21%             0 /  0 /  0
 
-State
------
+Repairs after global routing
+----------------------------
 
-When this was written the flow's slew repair after global routing was still running, with the 20% margin. It had placed about 800 buffers, far more than the 55 slew repairs of run route-3, and it is slow (about 1,000 nets each 15 seconds). The timing and the congestion after those repairs, detailed routing and everything after it have not run. Detailed routing to convergence is expected to take four to five hours at fourteen threads.
+The first try of this stage was stopped with its slew repair still running. The stage ran again from the saved tree, as ``make signoff`` in a checkout of commit ``f7f5381`` with this build folder. It took 82 minutes, 37 of them in the slew repair, which at a 20% margin found 977 nets to mend against 55 in run route-4 and placed 1,745 buffers::
+
+    [INFO RSZ-0034] Found 977 slew violations.
+    [INFO RSZ-0038] Inserted 1745 buffers in 918 nets.
+    Took 2200 seconds: repair_design -verbose -slew_margin 20
+
+Setup on global-routing estimates then read -260.4 ps on 472 endpoints, against -41.1 ps on 81 in run route-4, at the vertical filter of list 1 (``interp_l1/g_vertical[5].filter/rows[2][10]``). Setup repair, 15 minutes, brought it to +4.6 ps with one endpoint still inside its 10 ps margin, by 441 resizes (287 of them to a faster Vt), 84 buffers in and 70 out, and 5 copied gates::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -260.378 |   -29503.9 |   -13229.0 |    472 | interp_l1/g_vertical\[5\].filter/rows\[2\]\[10\]$_DFF_P_/D
+    final |      70 |     441 |       84 |      5 |    24 |    +0.0% |    4.611 |   -25284.2 |        0.0 |      1 | scan_out[6]
+
+Why setup read so much worse here than after the tree (+8.0 ps) was not traced. The new clock layers, whose via stacks from M5 down to each clock pin the estimates count, and the slew buffers are the candidates. The incremental reroutes after these repairs left two gcells of the north strip, beside the job pins at x = 170.4 to 171.6 um, one track over capacity each. Global routing itself had ended without overflow.
+
+The clock layers
+----------------
+
+On the saved global route, hold at FF missed by up to 265 ps on 2,670 endpoints, and at SS by up to 266 ps on 921 (``find_timing_paths`` on global-routing estimates, 1 thread, outside the flow). On run route-4's global route the same count gave 36 endpoints at FF, worst -24.2 ps, and none at SS. The worst path launches from ``interp_l1/command_col[4]`` and captures at ``interp_l1/capture_col[4]``, whose clock reaches it 344 ps later at FF. Of that, 194 ps lie on the wire into one balance buffer of the tree, on a leaf net of the capture clock whose load capacitance is 68.9 fF::
+
+     8   68.9   11.1   26.8  481.0 ^ clkbuf_2_0__f_interp_l1/capture_clk/Y (BUFx24_ASAP7_75t_L)
+     1    0.8   16.7  194.3  675.3 ^ clock_balance_core_1173/Y (BUFx2_ASAP7_75t_L)
+
+That net's driver stands west of window column C, at x = 225.5 um, and its loads sit in the list-1 channel east of it, so the net crosses the column, where M4 and below are the SRAMs'. With clock nets held to M5 to M7, M6 is their only horizontal layer, and over the columns M6 carries the grid's straps and the buses that cross them. Its guides ran 434 um along their layers for a half perimeter of 94 um. In run route-4, with the same driver and loads, the net took M4 beside the column and its guides ran 73 um. Summed over all clock nets, guide length rose from 106,520 um to 116,509 um, and the eight worst nets were 200 to 340 um longer than their half perimeter, against 110 to 170 um in run route-4.
+
+A trial on the tree of this run, with the flow's preparation before global routing and clock nets on M4 to M7 (commit that follows this record), routed without overflow, with 1,603,215 um of wire against 1,690,785 um. Before any repair after global routing, hold at FF then missed on 287 endpoints by up to 51.0 ps, and at SS on 97 by up to 15.2 ps, and setup read -110.5 ps::
+
+    HOLD slow: 97 endpoints below 0, worst -15.178470, sum -507.5355140000001
+    HOLD fast: 287 endpoints below 0, worst -50.998981, sum -3464.398065000001
+    worst slack max -110.5
+
+Clock nets go on M4 to M7 from the next run on. This run's detailed route goes ahead on the M5-to-M7 global route, for what it shows of the router and of the power grid.
+
+Detailed routing
+----------------
+
+Detailed routing started at 12:58 with fourteen threads, to iteration 24.

@@ -222,3 +222,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      -
      -
+   * - route-6, 12:58
+     - ``f7f5381``
+     - global routing with the flow's slew (1,745 buffers) and setup repairs, on global-routing estimates
+     - +4.6
+     - 0
+     -
+     - 2 gcells over by 1
+     -
+     -
