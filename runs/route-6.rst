@@ -93,7 +93,7 @@ On the saved global route, hold at FF missed by up to 265 ps on 2,670 endpoints,
      8   68.9   11.1   26.8  481.0 ^ clkbuf_2_0__f_interp_l1/capture_clk/Y (BUFx24_ASAP7_75t_L)
      1    0.8   16.7  194.3  675.3 ^ clock_balance_core_1173/Y (BUFx2_ASAP7_75t_L)
 
-That net's driver stands west of window column C, at x = 225.5 um, and its loads sit in the list-1 channel east of it, so the net crosses the column, where M4 and below are the SRAMs'. With clock nets held to M5 to M7, M6 is their only horizontal layer, and over the columns M6 carries the grid's straps and the buses that cross them. Its guides ran 434 um along their layers for a half perimeter of 94 um. In run route-4, with the same driver and loads, the net took M4 beside the column and its guides ran 73 um. Summed over all clock nets, guide length rose from 106,520 um to 116,509 um, and the eight worst nets were 200 to 340 um longer than their half perimeter, against 110 to 170 um in run route-4.
+That net's driver stands west of window column C, at x = 225.5 um, and its loads sit in the list-1 channel east of it, so the net crosses the column, where M4 and below are the SRAMs'. With clock nets held to M5 to M7, M6 is their only horizontal layer, and over the columns M6 carries the grid's straps and the buses that cross them. Its guides ran 434 um along their layers for a half perimeter of 94 um. In run route-4 the same net, from the same driver to loads with a half perimeter of 73 um, ran mostly on M4 (26 of its 60 guides above M1), and its guides ran 117 um. Summed over all clock nets, guide length rose from 106,520 um to 116,509 um, and the eight worst nets were 200 to 340 um longer than their half perimeter, against 110 to 170 um in run route-4.
 
 A trial on the tree of this run, with the flow's preparation before global routing and clock nets on M4 to M7 (commit that follows this record), routed without overflow, with 1,603,215 um of wire against 1,690,785 um. Before any repair after global routing, hold at FF then missed on 287 endpoints by up to 51.0 ps, and at SS on 97 by up to 15.2 ps, and setup read -110.5 ps::
 
