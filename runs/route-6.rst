@@ -85,6 +85,10 @@ Setup on global-routing estimates then read -260.4 ps on 472 endpoints, against 
 
 Why setup read so much worse here than after the tree (+8.0 ps) was not traced. The new clock layers, whose via stacks from M5 down to each clock pin the estimates count, and the slew buffers are the candidates. The incremental reroutes after these repairs left two gcells of the north strip, beside the job pins at x = 170.4 to 171.6 um, one track over capacity each. Global routing itself had ended without overflow.
 
+The congestion picture of the saved global route (``scripts/congestion_picture.py``) shows the two interpolator channels between the window columns and the job and fill pins of the north strip as the busy places, with a 99th percentile of 70% of the tracks (68% in run route-3) and a worst gcell at 115% by this count of guides.
+
+.. image:: route-6-congestion.png
+
 The clock layers
 ----------------
 
