@@ -110,4 +110,30 @@ Clock nets go on M4 to M7 from the next run on. This run's detailed route goes a
 Detailed routing
 ----------------
 
-Detailed routing started at 12:58 with fourteen threads, to iteration 24.
+Detailed routing ran from 12:58 to iteration 24 at fourteen threads in 3 h 22 min, with a peak of 44.1 GB. With half of M2 and 40% of M3 kept from global routes it converged far better than run route-4's: 45,604 violations after iteration 0 (54,451 in route-4), 6,337 after iteration 1 (9,372), 4,870 after iteration 2, 268 after iteration 3, and 12 from iteration 8 to 24, all of them metal spacing::
+
+    [INFO DRT-0199]   Number of violations = 45604.
+    [INFO DRT-0267] cpu time = 09:29:09, elapsed time = 00:47:26, memory = 3755.55 (MB), peak = 43074.07 (MB)
+    [INFO DRT-0199]   Number of violations = 268.
+    [INFO DRT-0199]   Number of violations = 12.
+    Total wire length = 1373721 um.
+    Total number of vias = 1738216.
+
+.. image:: route-6.png
+
+The repair stage
+----------------
+
+``make signoff`` went on into the repair stage. On its own extraction of this route, before repair, setup read +1.0 ps, hold -233.9 ps and 149 pins were over the slew limit, which is what the clock detours of the global route let one expect. The stage copied 20 clock buffers (one more, on a clock gate's output, it does not copy), placed 32 slew buffers, and hold repair found 1,917 endpoints. After its five passes hold still read -31.4 ps, with setup +3.2 ps and 52 slew violations on nets that are timed without wires. The stage added 2,233 cells, resized 21 and moved 5,094, and destroyed the wires of 15,232 nets::
+
+    route_repair: before repair
+    worst slack max 1.0
+    worst slack min -233.9
+    route_repair: 149 slew violations, 0 capacitance violations
+    [INFO RSZ-0046] Found 1917 endpoints with hold violations.
+    route_repair: after repair, with changed nets timed without wires
+    worst slack max 3.2
+    worst slack min -31.4
+    route_repair: cells added 2233 resized 21 moved 5094 reconnected 2144 removed 0
+
+When this was written the stepped router pass had started its iteration for the nets without wires. Its end, fill, the GDS and a sign-off run of this route have not run. Since its clock tree is the one with the detours, the run serves to show the router, the repair stage and the power grid, and run route-7 carries the design on.

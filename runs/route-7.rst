@@ -26,3 +26,15 @@ The source SRAMs' new straps stand at x = 172.836 (VSS) and 173.028 um (VDD), ei
 On the placed database ``make check-plan`` passed every item (utilization 54.9%), ``make flow-checks`` found nothing, and ``signoff run --early`` passed lock, sdc, constrained and exceptions (SIGNOFF PARTIAL, as always for an early run, 70,460 timed endpoints).
 
 The tree came out with the figures of run route-6, since the grid change does not reach placement or the tree: hold repair after the tree found 7,621 endpoints and placed 921 hold buffers, and core's mean insertion is 661.2 ps at SS on placement estimates. The stage took 41 minutes, since it shared the machine with the detailed routing of run route-6.
+
+Global routing
+--------------
+
+Global routing ran with two threads beside the detailed routing of run route-6. It ended without overflow, and the incremental reroutes after the repairs left no gcell over capacity either. It used 1,604,405 um of wire (route-6: 1,690,785), with M2 at 42.4% (45.4%). With the clock nets on M4 to M7 the slew repair found 383 nets and placed 617 buffers in 11 minutes, against 977 nets and 1,745 buffers in 37 minutes in run route-6, and setup on global-routing estimates read -59.4 ps on 87 endpoints before repair (route-6: -260.4 ps on 472) and +10.3 ps after it::
+
+    [INFO RSZ-0034] Found 383 slew violations.
+    [INFO RSZ-0038] Inserted 617 buffers in 339 nets.
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -59.379 |   -25997.4 |     -584.1 |     87 | interp_l1/g_vertical\[5\].fil...
+    final |       9 |      77 |       13 |      0 |     3 |    +0.0% |   10.334 |   -25579.2 |        0.0 |      0 | cost_l0/hadamard/gen_output_row...
+
+Hold on these estimates, and everything from detailed routing on, has not run. Detailed routing takes about three and a half hours at fourteen threads here (run route-6), and comes next.

@@ -231,3 +231,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 2 gcells over by 1
      -
      -
+   * - route-6, 16:20
+     - ``f7f5381``
+     - detailed routing to iteration 24 (12 router markers); repair stage on its extraction: before repair
+     - +1.0
+     - 0
+     - -233.9
+     - 0
+     - 12
+     -
+   * - route-7, 16:45
+     - ``9982002``
+     - global routing with the flow's slew (617 buffers) and setup repairs, clock nets on M4 to M7, on global-routing estimates
+     - +10.3
+     - 0
+     -
+     - 0
+     -
+     -
