@@ -1,5 +1,5 @@
 route-5: repair on the routed database and a second detailed-routing pass
-========================================================================
+=========================================================================
 
 Run route-5 adds a stage to the flow after detailed routing, ``make route-repair`` (``flow/route_repair.tcl``, sourced by the flow's fill step). It starts from the detailed route of run route-4 (``5_2_route.odb``, iterations 0 and 1, 9,372 violations), extracts it, repairs slew, setup and hold on the extracted parasitics, and then runs the router again from the routes it left. The stage ran in a copy of the flow at commit ``ae772ba`` with the stage added, and only that stage ran. Its form after this run, with the guides described below, is in commit ``60bd655``.
 

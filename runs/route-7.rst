@@ -1,5 +1,5 @@
 route-7: clock nets on M4 to M7 and a strap pair over each source SRAM
-=====================================================================
+======================================================================
 
 Run route-7 starts again from the floorplan, in the flow of commit ``9982002``, with what run route-6 showed on its global route and what run route-4's drop analysis showed at the source SRAMs. It runs in a build folder of its own. The synthesis results were copied from run route-6 and taken over with ``make adopt``, since the RTL and synthesis settings are unchanged.
 
