@@ -1,5 +1,5 @@
 place-1: first full-size synthesis and placement from a clean checkout
-=====================================================================
+======================================================================
 
 Commit ``b182ae3``, run from a clean clone with ``.ci/run`` (which is ``make ci``: sign-off's lock, design, bench, mutants and coverage checks, synthesis, floorplan, global placement with scan stitching, ``signoff run --early`` and the plan check), then ``make place NUM_CORES=8`` for resizing and detailed placement. ``make ci`` took 25 min 49 s at eight threads. Timing is read by ``scripts/placed_timing.tcl`` (SS libraries, func constraints, placement parasitics, ideal clocks) and cells by ``scripts/cell_report.py``.
 

@@ -1,5 +1,5 @@
 route-2: scan chains stitched again by clock leaf
-================================================
+=================================================
 
 The build folder of runs cts-1 and route-1 was lost with its machine, so this run rebuilt every stage from a clean build folder: ``make place``, ``make cts`` and ``make route`` at eight threads, with the RTL and floorplan of commit ``c6a7bfb`` and the flow of commit ``682be45``, which adds one change to that of route-1. After the leaf balance, the clock-tree hook now sources ``flow/scan_restitch.tcl``, which stitches the scan chains again by clock leaf. Everything before it came out as in runs place-3 and cts-1: the same leaf range, SRAM arrivals and ctl insertion. Global routing and its repairs finished. Detailed routing was started at eight threads and stopped to land at 20% of its first iteration, so the run has no detailed route.
 

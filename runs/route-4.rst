@@ -111,7 +111,7 @@ With the testbench change of commit ``8e3c6f9``, ``signoff run --only gatesim,po
 Power on the workload at SS is 181.4 mW: 117.4 mW in the SRAMs, 30.9 mW combinational, 19.2 mW in the clock network, 13.9 mW sequential, with 6.3 mW of leakage. The SRAM figure is each view's own power with the sheet's 3.5 mW (64x256) or 2 mW (128x64) added, as the configuration asks, so it is an estimate, and the sheet's figures alone would give 60 mW. Only 50 of the 412,062 VDD nodes lie below 98% of the supply, all in the first row above window column B, whose top edge is at 189.36 um, between x = 103 and 107 um. The grid there has not been traced yet. The worst VSS node is at the first source SRAM.
 
 A trial of global-routing layer adjustments
-------------------------------------------
+-------------------------------------------
 
 Since the markers sit on M2 and M3, one trial ran global and detailed routing again from the tree of run route-3 in a scratch copy of the flow, with three lines added ahead of global routing and detailed routing stopped after iteration 0. They leave half of M2 and 40% of M3 to pin access, against the platform's 25% on every layer::
 

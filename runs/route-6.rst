@@ -1,5 +1,5 @@
 route-6: a new floorplan and margins ahead of routing
-====================================================
+=====================================================
 
 Run route-6 starts the layout again from the synthesized netlist of the RTL freeze, with what runs route-4 and route-5 showed, in the flow of commit ``60bd655`` and the hold margin of the commit that follows it. It runs in a build folder of its own, so that the databases of run route-4 stay as they are. The synthesis results were copied from run route-4 and taken over with ``make adopt``, since the RTL and synthesis settings are unchanged.
 
