@@ -136,4 +136,12 @@ The repair stage
     worst slack min -31.4
     route_repair: cells added 2233 resized 21 moved 5094 reconnected 2144 removed 0
 
-When this was written the stepped router pass had started its iteration for the nets without wires. Its end, fill, the GDS and a sign-off run of this route have not run. Since its clock tree is the one with the detours, the run serves to show the router, the repair stage and the power grid, and run route-7 carries the design on.
+The stepped router pass then began its step for the nets without wires from 12 markers, and went wrong. At 20% of that step it counted 1,365,291 violations and at 30% 1,755,560, most of them markers of a few nanometres on M3 inside a single net, which the router could not even weigh::
+
+    Completing 20% with 1365291 violations.
+    Completing 30% with 1755560 violations.
+    Warning: marker bloat 4x width but could not find two grids to add marker cost
+      marker -- src: net43531
+        bbox = ( 171.252, 178.681 ) - ( 171.27, 178.704 ) on Layer M3
+
+The stock schedule on the repaired database of run route-4 (run route-5) ended its first iteration at 9,575 violations from 8,375, and the stepped pass on the small example stayed at 12, so the stepping, the guides written for the changed nets, or what this repair changed (20 clock-buffer copies, 5,094 moved cells) is at fault. It was not traced. The pass was left running, and its end, fill, the GDS and a sign-off run of this route have not run. Since its clock tree is the one with the detours, the run serves to show the router, the repair stage and the power grid, and run route-7 carries the design on.
