@@ -163,7 +163,7 @@ $(route_RESULT): $(STAMPS)/route.sha256
 # Repair on the routed database, the router's second pass and fill, in the flow's fill step
 route_repair_RESULT = $(RESULTS)/5_route.odb
 route_repair_FLOW = route
-route_repair_INPUTS = $(route_RESULT)
+route_repair_INPUTS = $(route_RESULT) flow/route_extract.tcl
 
 route-repair: $(route_repair_RESULT)
 

@@ -4,11 +4,16 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_route_repair.spef
+# Extraction runs in a session of its own. It puts every routed net's wire in its own order and drops
+# the router's patch rectangles, so a router pass in the same session met nanometre markers and broken
+# nets on wires that no repair had touched (run route-6).
+set spef $::env(RESULTS_DIR)/5_3_route_repair.spef
+set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_2_route.odb
+set ::env(EXTRACT_SPEF) $spef
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) flow/route_extract.tcl \
+    >@ stdout 2>@ stderr
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_route_repair.spef
+    read_spef -corner $corner $spef
 }
 
 proc report_repair_state {label} {

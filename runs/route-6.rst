@@ -144,4 +144,20 @@ The stepped router pass then began its step for the nets without wires from 12 m
       marker -- src: net43531
         bbox = ( 171.252, 178.681 ) - ( 171.27, 178.704 ) on Layer M3
 
-The stock schedule on the repaired database of run route-4 (run route-5) ended its first iteration at 9,575 violations from 8,375, and the stepped pass on the small example stayed at 12, so the stepping, the guides written for the changed nets, or what this repair changed (20 clock-buffer copies, 5,094 moved cells) is at fault. It was not traced. The pass was left running, and its end, fill, the GDS and a sign-off run of this route have not run. Since its clock tree is the one with the detours, the run serves to show the router, the repair stage and the power grid, and run route-7 carries the design on.
+The stock schedule on route-4's unrepaired database (run route-5, nothing changed) ended its first iteration at 9,575 violations from 8,375, and the stepped pass on the small example stayed at 12, so the stepping, the guides written for the changed nets, or what this repair changed (20 clock-buffer copies, 5,094 moved cells) was at fault. The cause is traced in the next section. The pass was left running, and its end, fill, the GDS and a sign-off run of this route have not run. Since its clock tree is the one with the detours, the run serves to show the router, the repair stage and the power grid, and run route-7 carries the design on.
+
+Cause of the failed router pass
+-------------------------------
+
+The failure was reproduced on the small routed block of the platform's examples (``gcd``, 441 nets) by running this stage on it with a 60 ps hold margin and a 700 ps clock, so that its repairs add 39 cells and move 93. The router's first step again went wrong (2,693 violations, and "pin not visited" breaks on 16 nets), and the stock ``detailed_route`` in place of the stepping failed in the same way, so the stepping is not at fault. The broken nets were not among the 234 whose wires the stage destroys, and their cells had not moved.
+
+Comparing each net's wire before the stage (``5_2_route.odb``) and after its repairs showed that 236 of the 246 untouched nets had different wires. Extraction (``extract_parasitics``) puts every routed wire into its own order and drops the router's patch rectangles, for example on net ``_002_``::
+
+    before: M3 path, M1 VIA12, M2 VIA23, M1 VIA12, M2 VIA23, M2 RECT, M2 RECT   (21 codes)
+    after:  M1 path, ITERM, VIA12, VIA23, point, VIA23, VIA12, ITERM             (9 codes)
+
+The router then reads the reordered wires, meets the missing patches as nanometre markers inside a single net, and breaks nets as it works round them. The sign-off and finishing stages extract after the last router pass, so only this stage was hurt.
+
+The fix (``flow/route_repair.tcl``, ``flow/route_extract.tcl``) runs the extraction in an OpenROAD session of its own on the routed database and reads its SPEF in the repair session, whose wires are then the router's own. On the same small block the stage's first step ended at 48 markers and its first marker step at 0, with the same timing as before (hold +28.6 ps before and +65.5 ps after repair). It has not yet run on this design.
+
+The small block also showed that setup repair in this stage can crash once it has to act. With the example's own 310 ps clock (setup -242.1 ps) it stopped with a segmentation fault in the global router's callback (``GlobalRouter::addDirtyNet`` under a pin swap, and under ``dbInst::swapMaster`` when only sizing was allowed). On route-6 the same command ran without a crash, so it was left as it is, and the weakness is listed.
