@@ -117,7 +117,28 @@ puts "route_repair: $clones clock drivers copied"
 repair_design -slew_margin $::env(GORAL_REPAIR_SLEW_MARGIN) -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(GORAL_REPAIR_SETUP_MARGIN_PS) -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(GORAL_REPAIR_HOLD_MARGIN_PS) -setup_margin 0 -max_passes 5 -verbose
-detailed_placement
+
+# Legalization
+# Cells that kept their master stay where they are, so that only new and resized cells move and
+# fewer routed nets lose their wires. Where the new cells find no free sites that way, every cell
+# is legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set held [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {!$held} {
+    puts "route_repair: legalization with [llength $locked] cells held failed, every cell free now"
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 report_repair_state "after repair, with changed nets timed without wires"
