@@ -221,9 +221,12 @@ adopt: $(STAMPS)/variables
 # Sign-off
 # The whole sign-off run in both modes, then the project's own checks. A failed run stops there.
 # Known misses on the pending list leave the run open, which does not stop it.
+# The project's own checks run whatever the verdict, and the target fails if either part does.
 signoff: $(finish_RESULT)
-	signoff run signoff/goral_bpr.toml --out $(BUILD)/signoff/full -j $(NUM_CORES)
-	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS)
+	status=0; \
+	signoff run signoff/goral_bpr.toml --out $(BUILD)/signoff/full -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Latency bounds over every bench run, from the monitor that the latency script binds into the design
 latency:
