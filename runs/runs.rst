@@ -249,3 +249,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      -
      -
+   * - route-7, 21:28
+     - ``9982002``
+     - detailed routing to iteration 24 (12 router markers); repair stage on its extraction: before repair
+     - +11.7
+     - 0
+     - -53.0
+     - 0
+     - 12
+     -
+   * - route-7, 22:20
+     - ``d9e2493``
+     - repair stage after repair (changed nets on wire-load estimates); its router step stopped at 60% with 59,468 markers on DRT-1231
+     - +5.4
+     - 0
+     - -27.5
+     -
+     -
+     -
