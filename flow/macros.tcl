@@ -36,6 +36,11 @@ if {[lsort -integer [dict keys $windows]] ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14
 # B and C takes the rest.
 set sram_width 33.25
 set sram_height 46.8
+
+# Stacked SRAMs stand two rows apart. Flush, the wire to the upper SRAM's lowest read pin, 48 nm
+# above its edge, broke M4 spacing to the lower SRAM's obstruction on all 12 such corners and the
+# router could not clear them in 20 iterations (runs route-6 and route-7).
+set sram_gap 0.54
 set channel 48.0
 set site_width 0.054
 set columns [dict create \
@@ -53,7 +58,7 @@ dict for {index inst} $windows {
     set slot [expr {2 * ($index / 8) + $index / 2 % 2}]
     lassign [dict get $columns $column] x orientation
     set x [expr {floor(($x - $core_left) / $site_width) * $site_width + $core_left}]
-    set y [expr {$core_bottom + $slot * $sram_height}]
+    set y [expr {$core_bottom + $slot * ($sram_height + $sram_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 

@@ -59,7 +59,8 @@ set control [concat \
     s_axil_arvalid s_axil_arready [bus s_axil_araddr 12] \
     s_axil_rvalid s_axil_rready [bus s_axil_rdata 32] [bus s_axil_rresp 2] \
     clk_core clk_ctl rst_core_n rst_ctl_n scan_en]
-set column_top [expr {$core_bottom + 4 * 46.8}]
+# Top of the window columns, four SRAMs and the three gaps between them
+set column_top [expr {$core_bottom + 4 * 46.8 + 3 * 0.54}]
 place_edge_pins [lreverse $control] west {M4 M6} [expr {$column_top + 3.0}] [expr {$die_top - 4.0}]
 
 # Scan chains beside window column A, chain 0 at the south. Chains are stitched by location in
