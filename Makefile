@@ -167,9 +167,21 @@ route_repair_INPUTS = $(route_RESULT) flow/route_extract.tcl
 
 route-repair: $(route_repair_RESULT)
 
+# A router pass that stops on a pin without an access point (DRT-1231) is run again with that pin's
+# net rerouted too, at most three times. Any other failure stops the stage.
+REROUTE = $(RESULTS)/5_3_route_repair.reroute
+
 $(route_repair_RESULT): $(STAMPS)/route_repair.sha256
 	test -f $(JEMALLOC)
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(REROUTE)
+	for attempt in 1 2 3 4; do \
+		LD_PRELOAD=$(JEMALLOC) $(ORFS) do-5_3_fillcell && break; \
+		sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(LOGS)/5_3_fillcell.log > $(REROUTE).new; \
+		if [ $$attempt = 4 ] || [ ! -s $(REROUTE).new ]; then exit 1; fi; \
+		cat $(REROUTE).new >> $(REROUTE); \
+	done
+	$(ORFS) do-5_route do-5_route.sdc
 	$(RECORD)
 
 # Finishing and GDS

@@ -199,28 +199,60 @@ puts "route_repair: [dict size $stale] nets touched, $destroyed wires destroyed"
 # net found the edges full. Its incremental run had not ended after 67 minutes at 50 rounds, nor after
 # 27 at 3 (run route-5). The changed nets are short, so each gets a guide over its pins' box, 2 um
 # wider on every side, on every routing layer, and the detailed router finds its own way inside it.
+proc guide_over_pins {net layers margin} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [$net getTermBBox]
+    set x1 [expr {max([$box xMin] - $margin, [$die xMin])}]
+    set y1 [expr {max([$box yMin] - $margin, [$die yMin])}]
+    set x2 [expr {min([$box xMax] + $margin, [$die xMax])}]
+    set y2 [expr {min([$box yMax] + $margin, [$die yMax])}]
+    $net clearGuides
+    foreach layer $layers {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+}
+
 set guide_margin [expr {2 * $dbu}]
 set routing_layers {}
 foreach name {M2 M3 M4 M5 M6 M7} {
     lappend routing_layers [[ord::get_db_tech] findLayer $name]
 }
-set die [$block getDieArea]
 set guided 0
 foreach net_name [dict keys $stale] {
     set net [$block findNet $net_name]
     if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    set box [$net getTermBBox]
-    set x1 [expr {max([$box xMin] - $guide_margin, [$die xMin])}]
-    set y1 [expr {max([$box yMin] - $guide_margin, [$die yMin])}]
-    set x2 [expr {min([$box xMax] + $guide_margin, [$die xMax])}]
-    set y2 [expr {min([$box yMax] + $guide_margin, [$die yMax])}]
-    $net clearGuides
-    foreach layer $routing_layers {
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    }
+    guide_over_pins $net $routing_layers $guide_margin
     incr guided
 }
 puts "route_repair: $guided nets given guides"
+
+# Pins without an access point
+# Route-7's router pass stopped after 51 minutes on the scan-enable pin of a flop that no repair had
+# touched, which had no access point (DRT-1231). The stage then runs again, and the nets of the pins
+# that the earlier attempts reported lose their wires too, the remedy that the sign-off tool's notes
+# on closing give for this stop.
+set reroute_file $::env(RESULTS_DIR)/5_3_route_repair.reroute
+set rerouted 0
+if {[file exists $reroute_file]} {
+    set file [open $reroute_file]
+    set pin_names [split [string trim [read $file]] \n]
+    close $file
+    foreach pin_name $pin_names {
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$separator - 1}]]]
+        if {$inst eq "NULL"} {
+            error "route_repair: no instance for the reported pin $pin_name"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$separator + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        guide_over_pins $net $routing_layers $guide_margin
+        dict set stale [$net getName] 1
+        incr rerouted
+    }
+}
+puts "route_repair: $rerouted nets rerouted for pins that an earlier attempt found without access point"
 
 orfs_write_db $::env(RESULTS_DIR)/5_3_route_repair.odb
 
@@ -239,10 +271,13 @@ if {[dict size $stale] > 0 || $markers > 0} {
     detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt -verbose 1
 
     # Step arguments: size, offset, maze rounds, costs of a route shape, a marker and a fixed
-    # shape, marker decay, rip-up mode (0 markers only, 3 unrouted nets only), follow guides
+    # shape, marker decay, rip-up mode (0 markers only, 3 unrouted nets only), follow guides.
+    # With the costs of the router's first iteration (3 rounds, no marker cost, a fixed shape
+    # priced as a route shape) route-7's step counted 59,468 markers at 60%. Only the changed nets
+    # can give way here, so they get the marker rounds and a fixed shape costs four route shapes.
     set shape_cost 8
     set marker_cost 32
-    drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
+    drt::step_dr 7 0 8 $shape_cost $marker_cost [expr {4 * $shape_cost}] 0.95 3 1
     puts "route_repair: [drt::detailed_route_num_drvs] markers after routing the changed nets"
 
     # Offset, then route-shape and fixed-shape cost as multiples of the shape cost
