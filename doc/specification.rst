@@ -387,11 +387,11 @@ The RTL was frozen at commit ``d7b6946``, whose synthesized netlist is the same 
     +-------+------------+-------+-----------------+-------+------------+-------+
       33.25       48       33.25         68          33.25       48       33.25
 
-The window SRAMs stand in four columns of four, each column 4 x 46.8 = 187 um tall and flush with the south edge. Columns A and B hold L0, C and D hold L1. Within a list one column holds bank 0 and the other bank 1, so each read takes one SRAM from each column. The macro pins are on the west side in the kit's view, so columns A and C are mirrored, and each list's two columns then face each other across a channel of about 48 um (the arrows in the sketch). The interpolator and its read registers sit in that channel, a short reach from both banks. The widths add up as 4 x 33.25 + 2 x 48 + 68 = 297 um, and the last 3 um go to the edge clearances.
+The window SRAMs stand in four columns of four, each column 4 x 46.8 + 3 x 0.54 = 189 um tall and flush with the south edge. The SRAMs of a column stand two rows (0.54 um) apart. The lowest read pin of each SRAM lies 48 nm above its south edge, and with the SRAMs abutted the wire to it broke M4 spacing to the obstruction of the SRAM below (runs route-6 and route-7). Columns A and B hold L0, C and D hold L1. Within a list one column holds bank 0 and the other bank 1, so each read takes one SRAM from each column. The macro pins are on the west side in the kit's view, so columns A and C are mirrored, and each list's two columns then face each other across a channel of about 48 um (the arrows in the sketch). The interpolator and its read registers sit in that channel, a short reach from both banks. The widths add up as 4 x 33.25 + 2 x 48 + 68 = 297 um, and the last 3 um go to the edge clearances.
 
 The centre strip, about 68 um wide, holds the two source SRAMs, the cost engines, the scaler, the sequencer and the decision unit. Both interpolators deliver their rows into it, and the source read reaches both cost engines from the middle.
 
-The north strip, about 22 um deep above the SRAM columns (187 + 22 = 209 um, with the rest as halo), holds the port registers under their pins and the fill bus. The fill pins are in the west third and the L1 columns are on the east side, so the fill bus is registered once in the centre strip before it reaches columns C and D. The register slave sits in the north-west corner beside its west-edge pins.
+The north strip, about 22 um deep above the SRAM columns (189 + 22 = 211 um, with the rest as halo), holds the port registers under their pins and the fill bus. The fill pins are in the west third and the L1 columns are on the east side, so the fill bus is registered once in the centre strip before it reaches columns C and D. The register slave sits in the north-west corner beside its west-edge pins.
 
 Pins
 ----
