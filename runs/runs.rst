@@ -267,3 +267,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      -
      -
+   * - route-8, 01:05
+     - ``da7995d``
+     - global routing with the flow's slew (460 buffers) and setup repairs, two rows between stacked SRAMs, on global-routing estimates (hold at FF from a separate session)
+     - +10.4
+     - 0
+     - -9.2
+     - 0
+     -
+     -
+   * - route-8, 03:54
+     - ``da7995d``
+     - detailed routing to iteration 9 (no router marker); repair stage on its extraction: before repair
+     - +17.1
+     - 0
+     - -9.4
+     - 0
+     - 0
+     -
