@@ -272,12 +272,12 @@ if {[dict size $stale] > 0 || $markers > 0} {
 
     # Step arguments: size, offset, maze rounds, costs of a route shape, a marker and a fixed
     # shape, marker decay, rip-up mode (0 markers only, 3 unrouted nets only), follow guides.
-    # With the costs of the router's first iteration (3 rounds, no marker cost, a fixed shape
-    # priced as a route shape) route-7's step counted 59,468 markers at 60%. Only the changed nets
-    # can give way here, so they get the marker rounds and a fixed shape costs four route shapes.
+    # These are the costs of the router's first iteration. With 8 maze rounds, the marker cost and
+    # fixed shapes at four route shapes the step counted 110,109 markers at 30% (run route-8),
+    # against 31,873 at 20% with these (run route-7).
     set shape_cost 8
     set marker_cost 32
-    drt::step_dr 7 0 8 $shape_cost $marker_cost [expr {4 * $shape_cost}] 0.95 3 1
+    drt::step_dr 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1
     puts "route_repair: [drt::detailed_route_num_drvs] markers after routing the changed nets"
 
     # Offset, then route-shape and fixed-shape cost as multiples of the shape cost

@@ -91,3 +91,9 @@ The stage ran as ``make route-repair`` in a checkout of commit ``d0d39b0``. On i
     route_repair: 6932 nets touched, 5643 wires destroyed
 
 The stage counts 1,289 added cells, where the repairs report 690 (6 copies, 25 slew buffers and 659 delay cells); the difference has not been read. Hold after repair reads -14.4 ps at ``interp_l0/history[1][460]``, worse than before it, on wire-load estimates for the changed nets. Most of the 818 endpoints were above zero and below the margin, since only 7 were below zero before repair. The margin of 10 ps was set against sign-off's extraction, which on run route-4 read hold 18.4 ps worse than the flow's placement estimates; how sign-off's extraction compares with the repair stage's own has not been measured.
+
+The router step for the changed nets, with 8 maze rounds, the marker cost and a fixed-shape cost of four route shapes, started at 04:08 and counted more markers than route-7's step with the first iteration's costs: 0 at 10%, 102,127 at 20% and 110,109 at 30%, 36 minutes in (route-7: 31,873 at 20%). The cost change did not help, and it is taken back in the next run. The run was stopped there as not converging, so its markers were never written out and where they lie has not been seen.
+
+The likely cause is reasoned, not shown. In this step every net that kept its wire is fixed, and a new delay cell stands on free sites under M2 tracks that routed nets of the first pass already use. The new cell's M1 pins need a V1 via and an M2 landing there, so the changed nets can only reach them through fixed wires. Higher costs on fixed shapes cannot help when no clean access is left. In the first pass every net was routed together, so the pins of every cell kept their access. The next step is to find the routed nets whose M2 or V1 shapes lie over each new or resized cell and reroute them too, inside their own global-route guides, which the database still holds. Tcl reaches wire shapes only through ``odb::dbWireDecoder``, so that search is still to be written and timed on this design.
+
+Fill, the GDS and sign-off of this run have not run.

@@ -285,3 +285,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0
      -
+   * - route-8, 04:44
+     - ``d0d39b0``
+     - repair stage after repair (changed nets on wire-load estimates); its router step stopped at 30% with 110,109 markers
+     - +6.7
+     - 0
+     - -14.4
+     -
+     -
+     -

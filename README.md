@@ -64,7 +64,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 - Not signed off (run route-4, SIGNOFF FAIL). Every miss is in `signoff/pending` with its figure. Detailed routing of route-4 was limited to its iterations 0 and 1, and the 9,372 violations it left give the routing, DRC and LVS misses. With half of M2 and 40% of M3 kept out of global routing, run route-6's detailed route converged to 12 router markers (metal spacing) in 3 h 22 min at fourteen threads and 44.1 GB, after 45,604, 6,337, 4,870 and 268 in iterations 0 to 3. Its clock tree is the one with the detours, so it serves to show the router, the repair stage and the grid. Run route-7, with clock nets on M4 to M7, was globally routed without overflow (setup +10.3 ps on its estimates after 617 slew buffers, against 1,745 in route-6) and detailed routed in 3 h 22 min to the same 12 markers. Each of them is an M4 spacing marker at the corner where two SRAMs of a column meet, next to the upper SRAM's lowest read pin, on every SRAM with another directly above it. The columns were stacked without a gap. With two rows between the SRAMs of a column, run route-8's detailed route ended with no marker at iteration 9 in 2 h 39 min.
 - Hold and transition. On the extracted route of route-4, hold missed by up to 18.4 ps at FF and 400 pins missed the 150 ps transition limit, 230 of them on four window-store nets with fanouts of 57 to 110. The flow now repairs hold with a 20 ps margin and slew with a 20% margin ahead of routing (runs route-6 and route-7), and `make route-repair` repairs slew, setup and hold again on the extracted route, with clock-buffer copies for clock nets over the limit. On route-4's routing that stage brought hold to +5.5 ps and the slew violations to 3 on its own extraction, with 213 slew buffers, 1,604 hold delay cells and 6 clock-buffer copies (run route-5), but these figures time the changed nets without wires and the second router pass has not run to its end. With clock nets held to M5 to M7 (run route-6), hold on the global route's estimates missed by up to 265 ps on 2,670 endpoints at FF; on M4 to M7 a trial on the same tree gave 51 ps on 287.
-- Repair on the routed database. Once any net is routed, the router's own schedule keeps every routed net in its first three iterations and routes only the nets without wires, and its first iteration visited the whole die in about 42 minutes at fourteen threads even with nothing to route (run route-5). Global routing of the changed nets in the same session did not end (67 minutes and more), because the global router counts every detailed wire as a blockage, so the stage writes a guide over each changed net's pins itself. The stage now steps the router: one iteration for the nets without wires, then up to 20 marker iterations from the router's own schedule until no marker is left. The stepping was tried on a small routed block of the platform's examples (a tenth of its nets unrouted, 12 markers after the first step, none after the second). On route-6's repaired database its first step counted 1,755,560 violations at 30%, nanometre-sized markers on M3 inside single nets, from 12 markers before it. The cause was the extraction in the same session, which rewrites every routed wire in its own order and drops the router's patch rectangles. Extraction now runs in a session of its own, and on a small routed block the stage then ended at 0 markers after one marker step (run route-6). Legalization now holds every unchanged cell, so on route-7 the stage moved no cell (route-6: 5,094) and destroyed 6,121 wires (15,232). On route-7 the router's step for the changed nets showed none of route-6's nanometre markers but counted 59,468 markers at 60%, against 48 on the small block, and then stopped after 51 minutes on a scan-enable pin without an access point (DRT-1231), on a net that no repair had touched and beside no new cell. It keeps every routed net fixed and routes the changed nets inside the guides that the stage draws over each net's pins on every layer, and long nets that only gained a delay cell at one sink then lose their global route, which is the likely reason but has not been shown. Hold repair in that stage left -27.5 ps on wire-load estimates, and the miss it could not move has not been read (run route-7). On the small block setup repair in the stage also crashed in the global router's callback once it had to act (setup -242 ps), which neither route-6 nor route-7 met.
+- Repair on the routed database. Once any net is routed, the router's own schedule keeps every routed net in its first three iterations and routes only the nets without wires, and its first iteration visited the whole die in about 42 minutes at fourteen threads even with nothing to route (run route-5). Global routing of the changed nets in the same session did not end (67 minutes and more), because the global router counts every detailed wire as a blockage, so the stage writes a guide over each changed net's pins itself. The stage now steps the router: one iteration for the nets without wires, then up to 20 marker iterations from the router's own schedule until no marker is left. The stepping was tried on a small routed block of the platform's examples (a tenth of its nets unrouted, 12 markers after the first step, none after the second). On route-6's repaired database its first step counted 1,755,560 violations at 30%, nanometre-sized markers on M3 inside single nets, from 12 markers before it. The cause was the extraction in the same session, which rewrites every routed wire in its own order and drops the router's patch rectangles. Extraction now runs in a session of its own, and on a small routed block the stage then ended at 0 markers after one marker step (run route-6). Legalization now holds every unchanged cell, so on route-7 the stage moved no cell (route-6: 5,094) and destroyed 6,121 wires (15,232). On route-7 the router's step for the changed nets showed none of route-6's nanometre markers but counted 59,468 markers at 60%, against 48 on the small block, and then stopped after 51 minutes on a scan-enable pin without an access point (DRT-1231), on a net that no repair had touched and beside no new cell. It keeps every routed net fixed and routes the changed nets inside the guides that the stage draws over each net's pins on every layer, and long nets that only gained a delay cell at one sink then lose their global route, which is the likely reason but has not been shown. Hold repair in that stage left -27.5 ps on wire-load estimates, and the miss it could not move has not been read (run route-7). On the small block setup repair in the stage also crashed in the global router's callback once it had to act (setup -242 ps), which neither route-6 nor route-7 met. On route-8 (no router marker after the first pass, hold -9.4 ps before repair) the stage placed 659 delay cells and destroyed 5,643 wires, and its step for the changed nets, now with 8 maze rounds, the marker cost and fixed shapes at four route shapes, counted 110,109 markers at 30% and was stopped. The reasoned cause is that routed nets of the first pass hold the M2 tracks over the new cells' pins, which the step keeps fixed; rerouting those nets too is the next change, not yet made. A router pass that stops on DRT-1231 now runs the stage again with that pin's net rerouted (commit `1d190ee`), which has not yet been exercised on this design.
 - Clock slew. 108 of 15,346 clock pins exceed 60 ps at TT (141 ps at worst), behind the long trunk to the register slave in the north-west corner and at the interpolator filter clocks (run route-4). Clock nets are now kept off M2 and M3 in global routing (M4 to M7, run route-7), and the repair stage copies clock buffers whose loads see over 135 ps.
 - Static IR drop. On route-4 the drop reached 3.20% on VDD and 2.76% on VSS against 2% (power 181.4 mW at commit `8e3c6f9`). The VDD drop sits on the rail of the first row above each window SRAM, which had no via stack to the M5 straps over the SRAM's width: the grid's 2 um halo left the straps 9 nm short of the rail. With a halo of 1 um north and south the stack is there (floorplan of route-6). The VSS drop sits at the first source SRAM's centre, where the drop analysis feeds each SRAM's current in, 2.7 um along 96 nm M4 supply pins from the nearest M5 strap; the window SRAMs have a strap pair over their centre and dropped 6.3 mV at most. The source SRAMs now have a grid of their own with a pair there (run route-7). Neither fix has been judged on a routed database yet. The configuration adds the sheet's SRAM powers (3.5 and 2 mW) to what their views state, which gives 117.4 mW for the 18 SRAMs against the 60 mW that the sheet's figures give alone.
 - The hold-buffer share and the hand-off views are from the base's database, which is not yet signed off. The ECO has not started.
