@@ -84,7 +84,6 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # without wires, which visits the whole die (42 minutes at fourteen threads on the database of run
 # route-4), then at most 20 iterations on the markers alone.
 export PRE_FILLCELL_TCL = flow/route_repair.tcl
-export GORAL_MAX_TRANSITION_PS = 150
 export GORAL_REPAIR_SLEW_MARGIN = 10
 export GORAL_REPAIR_SETUP_MARGIN_PS = 5
 export GORAL_REPAIR_HOLD_MARGIN_PS = 10

@@ -28,105 +28,61 @@ report_repair_state "before repair"
 
 # Cells and their nets before repair, to find the wires that no longer fit
 set cells_before {}
+set nets_before {}
 foreach inst [$block getInsts] {
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
             lappend nets [$net getName]
+            dict set nets_before [$net getName] 1
         }
     }
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Clock nets over the slew limit
-# Signal repair leaves clock nets alone. A clock buffer whose loads see too slow an edge gets a
-# copy between it and the far half of its loads, split along the longer side of their box. The
-# loads then keep their depth in the tree, which a buffer stage would change by one level.
-set limit $::env(GORAL_MAX_TRANSITION_PS)
-set_max_transition [expr {0.9 * $limit}] [current_design]
-set report $::env(REPORTS_DIR)/5_3_route_repair_clock_slew.rpt
-report_check_types -max_slew -violators > $report
-set_max_transition $limit [current_design]
-set slow_clock_nets {}
-set file [open $report]
-foreach line [split [read $file] \n] {
-    if {![string match "*VIOLATED*" $line]} continue
-    set pin_name [lindex [regexp -inline {\S+} $line] 0]
-    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
-    if {[$net getSigType] eq "CLOCK" && $net ni $slow_clock_nets} {
-        lappend slow_clock_nets $net
-    }
-}
-close $file
-
-set clones 0
-foreach net $slow_clock_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_inst [$driver getInst]
-    set master [$driver_inst getMaster]
-    if {[$master findMTerm A] eq "NULL" || [$master findMTerm Y] eq "NULL"} {
-        puts "route_repair: [$net getName] is driven by [$master getName], which is not copied"
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] < 2} continue
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
-    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
-    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
-
-    set clone [odb::dbInst_create $block $master [$driver_inst getName]_clone]
-    set clone_net [odb::dbNet_create $block [$net getName]_clone]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$driver_inst findITerm A] getNet]
-    [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach entry $moved {
-        set iterm [lindex $entry 0]
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        $iterm disconnect
-        $iterm connect $clone_net
-    }
-    lassign [$driver_inst getLocation] driver_x driver_y
-    set centre_x [expr {$sum_x / [llength $moved]}]
-    set centre_y [expr {$sum_y / [llength $moved]}]
-    $clone setLocation [expr {round(($driver_x + $centre_x) / 2.0)}] [expr {round(($driver_y + $centre_y) / 2.0)}]
-    $clone setPlacementStatus PLACED
-    incr clones
-    puts "route_repair: [$net getName] split, [llength $moved] of [llength $loads] loads to [$clone getName]"
-}
-puts "route_repair: $clones clock drivers copied"
+# Clock pins over the slew limit, reported and left alone
+# Clock buffers copied here put their new nets into timing without wires. In run route-8 hold then
+# read -79.4 ps at the SRAM read captures, against -9.4 ps before, likely from the copied SRAM spine,
+# and hold repair placed 1,236 delay cells. Clock slew is the tree's to mend.
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_3_route_repair_slew.rpt
 
 # Signal slew, then setup, then hold
 # The margins cover what the router's repair passes and sign-off's extraction still change. Nets
 # that the repairs change lose their extracted parasitics and are timed without wires, which warns
 # with EST-0027.
+# On the small routed block, a pin swap and a new buffer in setup repair each crashed in the global
+# router, which holds no routes in this session. Setup repair only changes Vt and size.
 repair_design -slew_margin $::env(GORAL_REPAIR_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(GORAL_REPAIR_SETUP_MARGIN_PS) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(GORAL_REPAIR_SETUP_MARGIN_PS) -sequence sizeup,vt_swap -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(GORAL_REPAIR_HOLD_MARGIN_PS) -setup_margin 0 -max_passes 5 -verbose
 
 # Legalization
-# Cells that kept their master stay where they are, so that only new and resized cells move and
+# A cell that only changed its Vt keeps the outline and pin shapes of its old master. Such cells and
+# those that kept their master stay where they are, so that only new and resized cells move and
 # fewer routed nets lose their wires. Where the new cells find no free sites that way, every cell
 # is legalized.
+proc pin_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shapes]
+}
+
+set db [ord::get_db]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    set master [lindex [dict get $cells_before $name] 0]
+    if {$master eq [[$inst getMaster] getName]
+        || [pin_shapes [$db findMaster $master]] eq [pin_shapes [$inst getMaster]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -144,8 +100,11 @@ global_connect
 report_repair_state "after repair, with changed nets timed without wires"
 
 # Wires of every net whose cells were added, removed, resized or moved
+# Every change but a Vt swap loses the wires of the cell's nets, old and new, and the pins that moved
+# or are new are kept per net, for the guides below.
 set stale {}
-set changes {added 0 resized 0 moved 0 reconnected 0 removed 0}
+set new_pins {}
+set changes {added 0 resized 0 vt_swapped 0 moved 0 reconnected 0 removed 0}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set nets {}
@@ -155,24 +114,42 @@ foreach inst [$block getInsts] {
             lappend nets [$net getName]
         }
     }
+    set pins_moved 1
     if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] master location nets_before
+        lassign [dict get $cells_before $name] master location nets_before_cell
         dict unset cells_before $name
+        set refitted 0
         if {$master ne [[$inst getMaster] getName]} {
-            dict incr changes resized
-        } elseif {$location ne [$inst getLocation]} {
-            dict incr changes moved
-        } elseif {$nets ne $nets_before} {
-            dict incr changes reconnected
-        } else {
-            continue
+            if {[pin_shapes [$db findMaster $master]] eq [pin_shapes [$inst getMaster]]} {
+                dict incr changes vt_swapped
+            } else {
+                dict incr changes resized
+                set refitted 1
+            }
         }
-        lappend nets {*}$nets_before
+        set moved [expr {$location ne [$inst getLocation]}]
+        if {$moved} {
+            dict incr changes moved
+        }
+        set pins_moved [expr {$refitted || $moved}]
+        if {!$pins_moved} {
+            if {$nets eq $nets_before_cell} continue
+            dict incr changes reconnected
+        }
+        lappend nets {*}$nets_before_cell
     } else {
         dict incr changes added
     }
     foreach net_name $nets {
         dict set stale $net_name 1
+    }
+    if {$pins_moved} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict lappend new_pins [$net getName] $iterm
+            }
+        }
     }
 }
 dict for {name entry} $cells_before {
@@ -182,23 +159,14 @@ dict for {name entry} $cells_before {
     }
 }
 puts "route_repair: cells $changes"
-set destroyed 0
-foreach net_name [dict keys $stale] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-puts "route_repair: [dict size $stale] nets touched, $destroyed wires destroyed"
 
 # Guides for the rerouted nets
 # The global router counts every detailed wire as a blockage on top of its own guides, so each changed
 # net found the edges full. Its incremental run had not ended after 67 minutes at 50 rounds, nor after
-# 27 at 3 (run route-5). The changed nets are short, so each gets a guide over its pins' box, 2 um
-# wider on every side, on every routing layer, and the detailed router finds its own way inside it.
+# 27 at 3 (run route-5). A net of the first pass keeps its global route, and each of its new or moved
+# pins gets a box on every routing layer out to the nearest guide. A net made by the repairs is short
+# and gets a box over its pins' outline. A box over a long net's pins on every layer left the router
+# no direction to follow (run route-8).
 proc guide_over_pins {net layers margin} {
     set die [[ord::get_db_block] getDieArea]
     set box [$net getTermBBox]
@@ -212,24 +180,68 @@ proc guide_over_pins {net layers margin} {
     }
 }
 
+proc guide_to_pin {net iterm layers margin} {
+    set die [[ord::get_db_block] getDieArea]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest {}
+    set distance inf
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set x [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+        set y [expr {min(max($pin_y, [$box yMin]), [$box yMax])}]
+        set d [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$d < $distance} {
+            set distance $d
+            set nearest [list $x $y]
+        }
+    }
+    lassign $nearest x y
+    set x1 [expr {max(min([$pin xMin], $x) - $margin, [$die xMin])}]
+    set y1 [expr {max(min([$pin yMin], $y) - $margin, [$die yMin])}]
+    set x2 [expr {min(max([$pin xMax], $x) + $margin, [$die xMax])}]
+    set y2 [expr {min(max([$pin yMax], $y) + $margin, [$die yMax])}]
+    foreach layer $layers {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+}
+
 set guide_margin [expr {2 * $dbu}]
 set routing_layers {}
 foreach name {M2 M3 M4 M5 M6 M7} {
     lappend routing_layers [[ord::get_db_tech] findLayer $name]
 }
-set guided 0
+set destroyed 0
+set boxed 0
+set kept 0
 foreach net_name [dict keys $stale] {
     set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
-    guide_over_pins $net $routing_layers $guide_margin
-    incr guided
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {![dict exists $nets_before $net_name] || [llength [$net getGuides]] == 0} {
+        guide_over_pins $net $routing_layers $guide_margin
+        incr boxed
+        continue
+    }
+    if {[dict exists $new_pins $net_name]} {
+        foreach iterm [dict get $new_pins $net_name] {
+            guide_to_pin $net $iterm $routing_layers $guide_margin
+        }
+    }
+    incr kept
 }
-puts "route_repair: $guided nets given guides"
+puts "route_repair: [dict size $stale] nets touched, $destroyed wires destroyed,\
+    $kept kept their global route, $boxed given a box over their pins"
 
 # Pins without an access point
 # Route-7's router pass stopped after 51 minutes on the scan-enable pin of a flop that no repair had
 # touched, which had no access point (DRT-1231). The stage then runs again, and the nets of the pins
-# that the earlier attempts reported lose their wires too, the remedy that the sign-off tool's notes
+# that the earlier attempts reported are routed again too, the remedy that the sign-off tool's notes
 # on closing give for this stop.
 set reroute_file $::env(RESULTS_DIR)/5_3_route_repair.reroute
 set rerouted 0
@@ -247,7 +259,9 @@ if {[file exists $reroute_file]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        guide_over_pins $net $routing_layers $guide_margin
+        if {[llength [$net getGuides]] == 0} {
+            guide_over_pins $net $routing_layers $guide_margin
+        }
         dict set stale [$net getName] 1
         incr rerouted
     }
