@@ -27,18 +27,25 @@ proc report_repair_state {label} {
 report_repair_state "before repair"
 
 # Cells and their nets before repair, to find the wires that no longer fit
-set cells_before {}
-set nets_before {}
-foreach inst [$block getInsts] {
-    set nets {}
+proc pin_nets {inst} {
+    set pins {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets [$net getName]
-            dict set nets_before [$net getName] 1
+            dict set pins [[$iterm getMTerm] getName] [$net getName]
         }
     }
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    return $pins
+}
+
+set cells_before {}
+set nets_before {}
+foreach inst [$block getInsts] {
+    set pins [pin_nets $inst]
+    foreach net_name [dict values $pins] {
+        dict set nets_before $net_name 1
+    }
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
 }
 
 # Clock pins over the slew limit, reported and left alone
@@ -107,16 +114,11 @@ set new_pins {}
 set changes {added 0 resized 0 vt_swapped 0 moved 0 reconnected 0 removed 0}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets [$net getName]
-        }
-    }
+    set pins [pin_nets $inst]
+    set nets [dict values $pins]
     set pins_moved 1
     if {[dict exists $cells_before $name]} {
-        lassign [dict get $cells_before $name] master location nets_before_cell
+        lassign [dict get $cells_before $name] master location pins_before
         dict unset cells_before $name
         set refitted 0
         if {$master ne [[$inst getMaster] getName]} {
@@ -132,11 +134,21 @@ foreach inst [$block getInsts] {
             dict incr changes moved
         }
         set pins_moved [expr {$refitted || $moved}]
-        if {!$pins_moved} {
-            if {$nets eq $nets_before_cell} continue
+        if {$pins_moved} {
+            lappend nets {*}[dict values $pins_before]
+        } else {
+            # A cell that stayed keeps the wires of its other pins, such as its clock and scan enable.
+            set nets {}
+            foreach pin [lsort -unique [concat [dict keys $pins] [dict keys $pins_before]]] {
+                set net_name [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+                set net_before [expr {[dict exists $pins_before $pin] ? [dict get $pins_before $pin] : ""}]
+                if {$net_name ne $net_before} {
+                    lappend nets {*}[concat $net_name $net_before]
+                }
+            }
+            if {[llength $nets] == 0} continue
             dict incr changes reconnected
         }
-        lappend nets {*}$nets_before_cell
     } else {
         dict incr changes added
     }
@@ -154,7 +166,7 @@ foreach inst [$block getInsts] {
 }
 dict for {name entry} $cells_before {
     dict incr changes removed
-    foreach net_name [lindex $entry 2] {
+    foreach net_name [dict values [lindex $entry 2]] {
         dict set stale $net_name 1
     }
 }
