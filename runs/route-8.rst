@@ -97,3 +97,5 @@ The router step for the changed nets, with 8 maze rounds, the marker cost and a 
 The likely cause is reasoned, not shown. In this step every net that kept its wire is fixed, and a new delay cell stands on free sites under M2 tracks that routed nets of the first pass already use. The new cell's M1 pins need a V1 via and an M2 landing there, so the changed nets can only reach them through fixed wires. Higher costs on fixed shapes cannot help when no clean access is left. In the first pass every net was routed together, so the pins of every cell kept their access. The next step is to find the routed nets whose M2 or V1 shapes lie over each new or resized cell and reroute them too, inside their own global-route guides, which the database still holds. Tcl reaches wire shapes only through ``odb::dbWireDecoder``, so that search is still to be written and timed on this design.
 
 Fill, the GDS and sign-off of this run have not run.
+
+Run route-9 takes this detailed route through a new repair stage, fill, the GDS and sign-off.

@@ -294,3 +294,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      -
      -
+   * - route-9, 06:00
+     - ``35f052c``
+     - repair stage on route-8's detailed route: 55 cells added, 125 nets rerouted, 0 router markers after two marker steps (changed nets on wire-load estimates)
+     - +17.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 22,429
+   * - route-9, 09:10
+     - ``35f052c``
+     - fill, GDS and the whole sign-off run (SIGNOFF FAIL): routing, DRC and LVS clean; hold met; one setup miss
+     - -43.7
+     - -43.7
+     - +7.8
+     - 0
+     - 0
+     - 22,429
