@@ -45,7 +45,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan plan check together with its deliberately broken input.
 
-`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which has not yet run end to end from a clean checkout. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells` and `make scan-shift` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement.
+`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which has not yet run end to end from a clean checkout. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells`, `make scan-shift` and `make views` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement.
 
 ## Layout
 
@@ -68,7 +68,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 - Transition and clock slew. Of the 66 pins over 150 ps at SS, the worst (298.6 ps) are the west SRAM spine's, whose trunk was laid east from the tap and then 227 um back west behind one BUFx12f, because the tree script's trunk path always stepped east. Corrected in a trial of the tree stage (not committed), the west SRAMs' clocks moved from 633 to 652 ps to 708 to 757 ps on placement estimates, as late as the east ones against a target of 623 ps, so the fix goes in with spines that meet their target. 157 clock pins exceed the 60 ps clock slew at TT (175.9 ps at worst), on that spine and on upper levels of the interpolator filter and register slave trees with spans of 110 to 140 um.
 - Core port skew at SS is 45.0 ps against 44.45 ps on one port register, `interp_l1/history[1][506]` (run route-9).
 - Static IR drop. VDD now passes (1.48%, route-4: 3.20%) with the via stack above the window SRAMs. VSS reads 2.81% at the first source SRAM (route-4: 2.76%), so the strap pair over the source SRAMs' centre did not lower it, and the cause there has not been read. The configuration adds the sheet's SRAM powers (3.5 and 2 mW) to what their views state.
-- The hand-off views have not been written for route-9's database (the last ones are route-4's). The ECO has not started.
+- The hand-off views of route-9's database were written by `make views` (GDS, LEF, both netlists, SPEF, the functional SDC, and Liberty at the slow and fast corners, each in its own session), but route-9 is not signed off. The ECO has not started.
 - Size. Synthesis gives 141,910 cells (sign-off's count at the RTL freeze) against about 50,000 planned, and the tree and repairs bring it to 163,131 cells (runs route-3 and route-4). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. By the row-width rule of the design review (R7) a width of 4 would come nearer 50,000, but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - Clock trees (runs cts-1, route-2 and route-3). The leaf balance leaves core's leaves 633.6 to 730.8 ps apart at SS on placement estimates, and it took 4,098 delay buffers. The SRAM spines reach 628 to 776 ps against a target of 615 ps, so six SRAMs are late. The scan chains are stitched again by clock leaf after the tree, which took the hold buffers from 6,874 to 608, and since run route-3 the long scan hops this makes are buffered right after the restitch (2,463 buffers in one minute, against 34 minutes after global routing in run route-2).
 - Sign-off's `rtl` check pairs registers by name and fails on 4,780 of 14,762 registers and 66 SRAM inputs, while it proves all 172 outputs equal to the RTL, and `equiv` proves the final netlist equal to the synthesized one (run route-4). Yosys widens unpacked arrays into wider words (the netlist's `cost_l0.hadamard.butterfly[1][0..9]` holds the RTL's `butterfly[4]`) and keeps one of several equal registers under its own name (`interp_l0.span_select[0][0]` for eight copies), so the check pairs the wrong bits. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool, with `equiv` and `gatesim` in its place. A scratch synthesis that read the RTL with `--no-implicit-memories` (not committed) left 502 registers unpaired, arrays whose bits that netlist numbers flat, and it changes the netlist.
