@@ -147,4 +147,4 @@ The worst slew pins, and the worst clock slew at TT behind them, sit on the west
 Not run
 -------
 
-`make views` then wrote the hand-off views of this database. ``reset-x`` and ``latency`` were not run again (the RTL and bench are unchanged since they passed), and ``make signoff`` has not yet run from a clean checkout.
+``make views`` then wrote the hand-off views of this database. ``reset-x`` and ``latency`` were not run again (the RTL and bench are unchanged since they passed), and ``make signoff`` has not yet run from a clean checkout.
