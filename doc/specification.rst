@@ -257,7 +257,7 @@ The core clock enters on the west edge, and a placed trunk of five BUFx16f stage
 
 Each clock gate is moved to the centre of its registers and sized to ICGx4 before the tree is built. Global placement puts a gate beside the logic of its enable, up to 100 um from its registers, and an ICGx1 at the end of such a wire gave 360 ps of slew in the first trial.
 
-Some nets that the tree builder leaves, mostly in the gated interpolator trees, drive their loads 70 to 140 um from the driver, and such a net read over 200 ps of slew at the slow corner. Every clock net over 80 ps at the slow corner on placement estimates is split into groups of loads at most 40 um across, each behind a BUFx12f of its own at the group's centre. The 80 ps stand for the sign-off limit of 60 ps at the typical corner.
+Some nets that the tree builder leaves, mostly in the gated interpolator trees, drive their loads 70 to 140 um from the driver, and such a net read over 200 ps of slew at the slow corner. Every clock net over 50 ps at the slow corner on placement estimates is split into groups of loads at most 40 um across, each behind a BUFx12f of its own at the group's centre, with a BUFx12f repeater every 50 um on the way from the driver to a group that lies farther. The slew of these nets comes from the wire, so it reads nearly the same at the slow and the typical corner, and 50 ps leaves room under the sign-off limit of 60 ps at the typical corner for the routed wires. On the placement of run route-8 this left one clock pin over 60 ps at the typical corner on placement estimates, against 78 with a split at 80 ps and no repeaters (run cts-2). The repeaters make the gated interpolator trees later, so that core's leaves end 85 ps apart after the balance rather than 54 ps. The registers on port paths stay within 14 ps of core's mean arrival.
 
 The tree builder balances each gated branch against the others only coarsely, and its leaves came out 150 ps apart at the slow corner. We add delay chains of BUFx2 cells in front of every leaf buffer that is early, up to the 90th percentile of the leaf arrivals. The first pass takes 20 ps a stage, and the second tops the chains up by the stage delay that the first measured (about 18 ps).
 

@@ -23,10 +23,11 @@ proc add_clock_buffer {name master input x y} {
 }
 
 # Clock nets over the slew limit
-# 80 ps at the slow corner on placement estimates stands for sign-off's 60 ps at the typical corner.
+# 50 ps at the slow corner on placement estimates leaves room under sign-off's 60 ps at the typical
+# corner for the routed wires.
 source flow/clock_split.tcl
 foreach pass {1 2} {
-    split_clock_nets 80 40 BUFx12f_ASAP7_75t_L
+    split_clock_nets 50 40 50 BUFx12f_ASAP7_75t_L
 }
 
 # Leaf balancing
@@ -196,9 +197,10 @@ dict for {buffer_name entry} $pin_buffers {
 # ctl insertion
 # ctl starts from the same centre tap as core, but its tree is small, so delay buffers go between
 # its tap and its tree until its mean register arrival matches core's. Each crossing bit would
-# otherwise need the difference as hold buffers.
+# otherwise need the difference as hold buffers. The last of them drives the root of ctl's tree,
+# which lies up to 90 um away, and a BUFx4 there read 61 ps of slew at the typical corner.
 set ctl_tap [$block findNet [dict get $::clock_taps clk_ctl]]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set tap_driver [$block findInst [dict get $::clock_taps clk_ctl]]
 lassign [$tap_driver getLocation] tap_x tap_y
 set core_mean [mean_clock_arrival core slow]
