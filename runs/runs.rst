@@ -339,3 +339,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      -
      -
+   * - cts-2
+     - ``b331df5``
+     - clock tree and its repairs, on route-8's placement
+     - +10.4
+     - 0
+     - +20.0 (repair margin)
+     -
+     -
+     -
