@@ -348,3 +348,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
      -
      -
+   * - route-12
+     - ``b331df5``
+     - global routing and its repairs; detailed routing started
+     - +10.0
+     - 0
+     -
+     - 0
+     -
+     -

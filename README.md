@@ -8,7 +8,7 @@ The picture is the routed design of run route-9 (window SRAM columns in grey, L0
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added, at commit `8e3c6f9`, for a failing sign-off check, and the synthesized netlist stayed the same byte for byte. The latest sign-off is that of run route-10: the layout of run route-8 (built from the RTL with the flow of commit `da7995d`), taken through the repair stage of commit `35f052c` (run route-9), then the setup stage of commit `948b850`, which swapped five cells to a faster Vt on the extracted route, and fill's report and the GDS, judged by the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL. Setup and hold are met at every corner in both modes, and routing, DRC and LVS are clean. Still missed are core port skew at SS by 0.5 ps, transition on 66 pins (most of them on the west SRAM spine), clock slew at TT, the static drop on VSS, and `rtl`, which fails on a fault of the check itself. Each miss stands in `signoff/pending` with its figure. The verdict was FAIL rather than OPEN because the setup row no longer matched a miss and the port-skew row had a broken key; both rows are mended, but no sign-off run has been made with them. The run records are `runs/route-9.rst` and `runs/route-10.rst`.
 
-Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow and was then in detailed routing (`runs/route-11.rst`). The grid change of commit `145ad34` for the VSS drop came after it and has not been placed or routed.
+Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow, and its detailed routing was ended with the session (`runs/route-11.rst`). Run cts-2 found that route-11's tree still had 78 clock pins over 60 ps at TT on placement estimates, since these slews come from the wire and read nearly the same at SS, and commit `b331df5` splits clock nets at 50 ps with a repeater every 50 um, which left none (`runs/cts-2.rst`). Run route-12 is `make signoff` in a clean clone with an empty build folder, with that tree stage and the grid change of commit `145ad34` for the VSS drop. Its placement is route-8's cell for cell, and it reached global routing with no overflow and setup at +10.0 ps, and was in detailed routing (`runs/route-12.rst`).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan plan check together with its deliberately broken input.
 
-`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make route-timing` (setup on the extracted route by Vt swaps alone, which keep every wire), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which has not yet run end to end from a clean checkout. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells`, `make scan-shift` and `make views` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement. In run route-10 `make route-timing`, `make finish`, the whole sign-off run and `make check-cells` (passed) were run one by one in a checkout of commit `948b850` on route-9's build folder; `scan-shift` and `views` were not run on route-10's database.
+`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make route-timing` (setup on the extracted route by Vt swaps alone, which keep every wire), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which run route-12 is the first to run from a clean checkout; it had reached detailed routing. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells`, `make scan-shift` and `make views` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement. In run route-10 `make route-timing`, `make finish`, the whole sign-off run and `make check-cells` (passed) were run one by one in a checkout of commit `948b850` on route-9's build folder; `scan-shift` and `views` were not run on route-10's database.
 
 ## Layout
 
@@ -65,7 +65,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 - Not signed off (run route-10, SIGNOFF FAIL). Every miss is in `signoff/pending` with its figure. The route is clean, and setup and hold are met.
 - Setup after routing (run route-10). Route-9's one miss ran through an HB1xp67 that the repair stage's slew repair placed and timed without its wire. The stage runs in the flow's fill step, which sets no don't-use list, and its own setup repair never moved a cell there: on route-9's database the resizer's Vt swap crashed in the global router's callback. The setup stage of commit `948b850` runs after fill on the extracted route and swaps cells on each failing endpoint's worst path to a faster Vt by `replace_cell`, reading the parasitics again each round. It took route-9's path from -49.7 to +16.4 ps with five swaps, and sign-off read +16.4 ps. Commit `a85a30f` sets the don't-use list in the repair stage and drops its setup repair; that version of the stage has not yet run.
 - The repair stage after routing. It repairs slew and hold on the extracted route, then steps the router: one incremental step for the changed nets, then marker steps until no marker is left. On route-9 it placed 25 slew buffers and 30 delay cells (hold margin 10 ps) and rerouted 125 nets. Nets of the first pass keep their global route with a box out to each new pin, and a cell that stayed in place loses only the wires of its changed pins. The router went from 1,434 markers after the incremental step to 197 and then 0, and the stage took 1 h 47 min at fourteen threads with a peak of 48.3 GB. Earlier versions copied clock buffers, whose nets the stage times without wires, which sent hold repair after 818 endpoints that were not real, and gave every long changed net a box over its pins, which left the router over 100,000 markers (runs route-5 to route-8). A router pass that stops on DRT-1231 runs the stage again with that pin's net rerouted (commit `1d190ee`). Route-9 did not need it, so it has been tried only on the small routed block.
-- Transition and clock slew (runs route-9 and route-10). Of the 66 pins over 150 ps at SS, the worst (298.6 ps) are the west SRAM spine's, whose trunk was laid east from the tap and then 227 um back west behind one BUFx12f, because the tree script's trunk path always stepped east. 157 clock pins exceed the 60 ps clock slew at TT (175.9 ps at worst), on that spine and on tree nets whose loads lie 70 to 140 um from their driver (one BUFx24 driving eight BUFx24 inputs 70 um away reads 213 ps at SS on placement estimates). Commit `faaa92f` corrects the trunk direction and splits every clock net over 80 ps at SS on placement estimates into groups of at most 40 um, each behind a buffer of its own. On route-8's placement the finished tree of the earlier script had 361 clock pins over 80 ps, and the split left 14, none over 120 ps, before leaf balance. A buffer distance of 40 um or smaller sink clusters in the tree builder did not lower these slews, and its characterization slew limit changed nothing. None of this is routed yet (run route-11).
+- Transition and clock slew (runs route-9 and route-10). Of the 66 pins over 150 ps at SS, the worst (298.6 ps) are the west SRAM spine's, whose trunk was laid east from the tap and then 227 um back west behind one BUFx12f, because the tree script's trunk path always stepped east. 157 clock pins exceed the 60 ps clock slew at TT (175.9 ps at worst), on that spine and on tree nets whose loads lie 70 to 140 um from their driver (one BUFx24 driving eight BUFx24 inputs 70 um away reads 213 ps at SS on placement estimates). Commit `faaa92f` corrects the trunk direction and splits every clock net over 80 ps at SS on placement estimates into groups of at most 40 um, each behind a buffer of its own. On route-8's placement the finished tree of the earlier script had 361 clock pins over 80 ps, and the split left 14, none over 120 ps, before leaf balance. A buffer distance of 40 um or smaller sink clusters in the tree builder did not lower these slews, and its characterization slew limit changed nothing. None of this is routed yet (run route-11). That split was taken at 80 ps at SS to stand for 60 ps at TT, but these slews come from the wire and barely depend on the corner: route-11's finished tree had 78 clock pins over 60 ps at TT on placement estimates (108 at SS), worst 114.5 ps, on nets whose group buffers sat 80 to 120 um from the driver. Commit `b331df5` splits at 50 ps at SS with a BUFx12f repeater every 50 um towards a distant group, which left no pin over 60 ps at TT on estimates (worst 45.4 ps) on the same placement (runs cts-2 and route-12). It makes the gated interpolator trees later, so core's leaves end 85 ps apart rather than 54 ps, while the port registers stay within 13.3 ps of the mean.
 - Clock insertion (tree stage of commit `faaa92f` on route-8's placement, placement estimates at SS). The leaf balance and the SRAM spines took 11 ps for a BUFx2 delay stage, which is 18 to 21 ps, so the late leaves passed their target by a stage and the second pass's target rose from 676 to 705 ps, and every SRAM came out 85 to 167 ps late. With chains sized by the stage delay that the first pass measures, the leaves end at 654.8 to 708.6 ps with 1,448 delay buffers (4,118 before), the SRAMs at 568 to 597 ps against a target of 588 ps, and core's mean at 628.6 ps (664.1 ps before).
 - Core port skew at SS is 45.0 ps against 44.45 ps on one port register, `interp_l1/history[1][506]` (runs route-9 and route-10). The new tree has not been judged.
 - Static IR drop. VDD passes (1.48%) and VSS reads 2.81% at the first source SRAM (runs route-9 and route-10). Route-9's sign-off currents show the cause: the VSS feed points nearest that SRAM are 12.4 um north of its centre, the M6 VSS strap nearest the feed row that the SRAM's M5 reaches is at 18.87 um, and our M7 straps carry about 2 mA each 6 to 12 um south over the SRAM, while a VDD feed point lies 0.7 um from its centre. Commit `145ad34` moves the core M6 pattern so that a VSS strap runs at 23.0 um and puts an M5 pair every 1.08 um over each 128x64. It passes `check_power_grid` on the floorplan and has not been placed, routed or judged by sign-off. It rests on the feed pitch of 25 um that the integration notes assume. The configuration adds the sheet's SRAM powers (3.5 and 2 mW) to what their views state.
