@@ -62,7 +62,8 @@ proc delay_before {buffer_name count} {
     lassign [$buffer getLocation] x y
     $input disconnect
     for {set stage 0} {$stage < $count} {incr stage} {
-        set name ${buffer_name}_delay_[dict incr ::delay_stages $buffer_name]
+        dict incr ::delay_stages $buffer_name
+        set name ${buffer_name}_delay_[dict get $::delay_stages $buffer_name]
         set net [add_clock_buffer $name BUFx2_ASAP7_75t_L $net $x $y]
     }
     $input connect $net
