@@ -1,7 +1,7 @@
 route-12: make signoff from a clean checkout
 ============================================
 
-Run route-12 is ``make signoff NUM_CORES=14`` in a clean clone with an empty build folder. It is the first run of the grid of commit ``145ad34`` and of the tree stage of commit ``b331df5`` (run cts-2). The clone was at commit ``cfd7fc7`` up to placement and then moved to ``b331df5``, whose changes lie in the tree stage and the documents only, and the same command went on from the stages that its stamps had kept. This record covers the stages up to global routing. Detailed routing was running when it was written.
+Run route-12 is ``make signoff NUM_CORES=14`` in a clean clone with an empty build folder. It is the first run of the grid of commit ``145ad34`` and of the tree stage of commit ``b331df5`` (run cts-2). The clone was at commit ``cfd7fc7`` up to placement and then moved to ``b331df5``, whose changes lie in the tree stage and the documents only, and the same command went on from the stages that its stamps had kept. This record covers the stages up to detailed routing and the repair stage's failure after it.
 
 Synthesis and placement
 -----------------------
@@ -57,7 +57,30 @@ Global routing and its repairs took 25 minutes and ended without overflow::
 
 .. image:: route-12-congestion.png
 
+Detailed routing
+----------------
+
+Detailed routing ran alone on the machine at fourteen threads and ended with no marker at iteration 7, in 2 h 21 min of routing (2 h 28 min for the stage) with a peak of 44.4 GB. The markers after iterations 0 to 7 were 43,617, 6,290, 4,306, 201, 24, 1, 1 and 0 (route-8: 44,314, 6,409, 4,160, 241, 40, 8, 4, 3, 3 and 0). It used 1,312,171 um of wire (route-8: 1,314,997) and 1,667,814 vias (1,692,768)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 1312171 um.
+    Total number of vias = 1667814.
+
+.. image:: route-12.png
+
+Repair stage: SPEF with spaces in names
+---------------------------------------
+
+The repair stage extracted the route in a session of its own and then could not read the SPEF back::
+
+    [ERROR STA-1670] build/results/asap7/goral_bpr/base/5_3_route_repair.spef line 150329, syntax error
+
+The line names ``sram_spine_east_delay_sram_spine_centre\ 12\ sram_spine_west\ 8\ sram_spine_east\ 1_net``. The tree stage of commit ``faaa92f`` numbered the SRAM delay buffers with ``dict incr``, which returns the whole counter dict rather than the count, so 61 cells and 61 nets were named after it, spaces included. Route-11 carries the same names, but it never reached this stage. Commit ``f3ef828`` names each buffer by its own count.
+
+The corrected tree stage changes the inputs of the tree stage, so ``make`` builds it, global routing and detailed routing again (run route-13). To judge the new grid and tree before then, a copy of route-12's build folder goes on from detailed routing in a checkout of commit ``4b3cf4f``, whose stamps it matches, with the 122 names changed by a scratch script (not part of the flow) to those that commit ``f3ef828`` gives, such as ``sram_clock_10_delay_2``. Nothing else in the database changes. Since a rebuild from the committed files repeats the tree and the routing, the figures of that copy stand for route-12's layout, not for what ``make signoff`` rebuilds.
+
 Not yet run
 -----------
 
-Detailed routing started at 20:33 at fourteen threads. The repair stage after it, the setup stage, fill, the GDS, the whole sign-off and the project's own checks follow in the same command. Routed slew, port skew and the static drop of the new grid are not yet judged.
+On the renamed copy, the repair stage was running when this record was written, and the setup stage, fill, the GDS, the whole sign-off and the project's own checks follow. Routed slew, port skew and the static drop of the new grid are not yet judged. Route-13, ``make signoff`` at commit ``f3ef828`` in the same clean clone, repeats the tree stage and the stages after it.

@@ -350,10 +350,10 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
    * - route-12
      - ``b331df5``
-     - global routing and its repairs; detailed routing started
-     - +10.0
+     - detailed routing; the repair stage stopped on the SPEF (STA-1670)
+     - +10.0 (global routing)
      - 0
      -
      - 0
-     -
+     - 0 router markers
      -

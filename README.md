@@ -8,7 +8,7 @@ The picture is the routed design of run route-9 (window SRAM columns in grey, L0
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added, at commit `8e3c6f9`, for a failing sign-off check, and the synthesized netlist stayed the same byte for byte. The latest sign-off is that of run route-10: the layout of run route-8 (built from the RTL with the flow of commit `da7995d`), taken through the repair stage of commit `35f052c` (run route-9), then the setup stage of commit `948b850`, which swapped five cells to a faster Vt on the extracted route, and fill's report and the GDS, judged by the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL. Setup and hold are met at every corner in both modes, and routing, DRC and LVS are clean. Still missed are core port skew at SS by 0.5 ps, transition on 66 pins (most of them on the west SRAM spine), clock slew at TT, the static drop on VSS, and `rtl`, which fails on a fault of the check itself. Each miss stands in `signoff/pending` with its figure. The verdict was FAIL rather than OPEN because the setup row no longer matched a miss and the port-skew row had a broken key; both rows are mended, but no sign-off run has been made with them. The run records are `runs/route-9.rst` and `runs/route-10.rst`.
 
-Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow, and its detailed routing was ended with the session (`runs/route-11.rst`). Run cts-2 found that route-11's tree still had 78 clock pins over 60 ps at TT on placement estimates, since these slews come from the wire and read nearly the same at SS, and commit `b331df5` splits clock nets at 50 ps with a repeater every 50 um, which left none (`runs/cts-2.rst`). Run route-12 is `make signoff` in a clean clone with an empty build folder, with that tree stage and the grid change of commit `145ad34` for the VSS drop. Its placement is route-8's cell for cell, and it reached global routing with no overflow and setup at +10.0 ps, and was in detailed routing (`runs/route-12.rst`).
+Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow, and its detailed routing was ended with the session (`runs/route-11.rst`). Run cts-2 found that route-11's tree still had 78 clock pins over 60 ps at TT on placement estimates, since these slews come from the wire and read nearly the same at SS, and commit `b331df5` splits clock nets at 50 ps with a repeater every 50 um, which left none (`runs/cts-2.rst`). Run route-12 is `make signoff` in a clean clone with an empty build folder, with that tree stage and the grid change of commit `145ad34` for the VSS drop. Its placement is route-8's cell for cell. It reached global routing with no overflow and setup at +10.0 ps, and detailed routing ended with no marker, but the repair stage could not read its own SPEF back, because the tree stage had put spaces into the names of the SRAM delay buffers. Commit `f3ef828` corrects those names, so `make` repeats the tree and routing (run route-13, not yet run). A copy of route-12's routed database with the 122 names changed by a scratch script to the corrected ones goes on through the repair stage, the setup stage, fill and sign-off, to judge the new grid and tree sooner (`runs/route-12.rst`).
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,coverage`, the flow through global placement (which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan plan check together with its deliberately broken input.
 
-`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make route-timing` (setup on the extracted route by Vt swaps alone, which keep every wire), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which run route-12 is the first to run from a clean checkout; it had reached detailed routing. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells`, `make scan-shift` and `make views` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement. In run route-10 `make route-timing`, `make finish`, the whole sign-off run and `make check-cells` (passed) were run one by one in a checkout of commit `948b850` on route-9's build folder; `scan-shift` and `views` were not run on route-10's database.
+`make route-global`, `make route`, `make route-repair` (repairs on the extracted route, a second router pass and fill, run again at most three times with the reported pin's net rerouted when the router pass stops on a pin without an access point), `make route-timing` (setup on the extracted route by Vt swaps alone, which keep every wire), `make finish` and the earlier stage names run the flow into `build/`. A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. `make adopt` takes existing results as built from the current inputs. `make signoff` runs every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, and then the project's own checks: `check-plan`, `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each own check has a `-fault` target that builds a bad input and expects the check to fail. `make views` writes the GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session. In run route-4 the stages, the whole sign-off run and the own checks were run one after another rather than as the single `make signoff` command, which run route-12 is the first to run from a clean checkout. It routed without a marker and then stopped in the repair stage on the SPEF names, and run route-13 repeats it from the tree stage at commit `f3ef828`. `make views` ran to the end. In run route-9 `make route-repair`, `make finish`, the whole sign-off run, `make check-cells`, `make scan-shift` and `make views` were again run one by one, in a checkout of commit `35f052c` on route-8's build folder. `check-cells` and `scan-shift` passed on the final database and netlist (and `scan-shift-fault` saw the check fail on its faulty copy of that netlist), `reset-x` and `latency` passed at commit `8e3c6f9`, and `check-plan` passed in run route-3 on the same placement. In run route-10 `make route-timing`, `make finish`, the whole sign-off run and `make check-cells` (passed) were run one by one in a checkout of commit `948b850` on route-9's build folder; `scan-shift` and `views` were not run on route-10's database.
 
 ## Layout
 
