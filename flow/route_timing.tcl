@@ -63,17 +63,21 @@ proc swap_round {margin_ps cells_per_path} {
             set arrival [get_property $point arrival]
             set cell [get_cells -quiet -of_objects $pin]
             if {[llength $cell] == 1 && [get_property $pin direction] eq "output"} {
-                lappend delays [list [expr {$arrival - $previous_arrival}] [get_full_name $cell]]
+                lappend delays [list [expr {$arrival - $previous_arrival}] $cell]
             }
             set previous_arrival $arrival
         }
         set count 0
+        # The instance is taken from the timing object. The database keeps brackets escaped in names
+        # such as interp_l1/g_horizontal\[2\].filter, get_full_name gives them bare, and findInst
+        # then returns NULL (run route-12).
         foreach entry [lsort -real -decreasing -index 0 $delays] {
-            set inst [[ord::get_db_block] findInst [lindex $entry 1]]
+            set cell [lindex $entry 1]
+            set inst [sta::sta_to_db_inst $cell]
             set twin [faster_twin [$inst getMaster]]
             if {$twin eq "NULL"} continue
             if {[pin_shapes $twin] ne [pin_shapes [$inst getMaster]]} continue
-            replace_cell [lindex $entry 1] [$twin getName]
+            replace_cell $cell [$twin getName]
             incr swapped
             if {[incr count] >= $cells_per_path} break
         }
