@@ -85,6 +85,8 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # route-4), then at most 20 iterations on the markers alone.
 export PRE_FILLCELL_TCL = flow/route_repair.tcl
 export GORAL_REPAIR_SLEW_MARGIN = 10
+export GORAL_REPAIR_SPLIT_SLEW_PS = 135
+export GORAL_REPAIR_SPLIT_DIAMETER_UM = 10
 export GORAL_REPAIR_HOLD_MARGIN_PS = 10
 export GORAL_REPAIR_ROUTE_STEPS = 20
 
