@@ -51,6 +51,7 @@ export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/clock_finish.tcl
 export GORAL_SDC = flow/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export GORAL_SCAN_HEAD_BAND_PS = 10
 
 # Repair margins in ps, and for slew in percent. Sign-off's hold uncertainty of 5 ps is in the SDC
 # already. With a hold margin of 15 ps on placement estimates, sign-off still found hold short by

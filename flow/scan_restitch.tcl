@@ -50,8 +50,23 @@ proc chain_order {entries} {
     return $flops
 }
 
+# Mean clock arrival over a clock's flops
+proc mean_arrival {leaves} {
+    set sum 0.0
+    set count 0
+    dict for {driver flops} $leaves {
+        foreach flop $flops {
+            set sum [expr {$sum + [lindex $flop 3]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
 # Chains 0 to 14 take core's leaves south to north, each until it holds its share of the flops.
-set core_entries [lsort -real -index 2 [leaf_entries [scan_leaves core]]]
+set core_leaves [scan_leaves core]
+set ctl_leaves [scan_leaves ctl]
+set core_entries [lsort -real -index 2 [leaf_entries $core_leaves]]
 set core_count 0
 foreach entry $core_entries {
     incr core_count [llength [lindex $entry 0]]
@@ -71,9 +86,47 @@ foreach entry $core_entries {
     incr taken $size
 }
 lappend chains [chain_order $current]
-lappend chains [chain_order [leaf_entries [scan_leaves ctl]]]
+lappend chains [chain_order [leaf_entries $ctl_leaves]]
 if {[llength $chains] != 16} {
     error "restitch made [llength $chains] chains, not 16"
+}
+
+# Chain heads near the clock's mean
+# A chain's first flop is a port register, and sign-off holds port registers to within 44.45 ps of
+# their clock's mean arrival. Heads from the latest leaf came up to 81 ps after it in run route-12.
+# Each chain therefore starts at the flop nearest its scan input buffer among those within the band
+# of the clock's mean, or else at the flop nearest the mean. The one hop from it into the latest leaf
+# takes a few hold buffers.
+proc head_first {flops mean band x y} {
+    set best -1
+    set best_distance inf
+    set nearest 0
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        lassign [lindex $flops $index] inst flop_x flop_y arrival
+        if {abs($arrival - $mean) < abs([lindex $flops $nearest 3] - $mean)} {
+            set nearest $index
+        }
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {abs($arrival - $mean) <= $band && $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+    }
+    if {$best < 0} {
+        set best $nearest
+    }
+    return [concat [list [lindex $flops $best]] [lreplace $flops $best $best]]
+}
+
+set core_mean [mean_arrival $core_leaves]
+set ctl_mean [mean_arrival $ctl_leaves]
+for {set chain 0} {$chain < 16} {incr chain} {
+    lassign [[$block findInst scan_in_${chain}_buffer] getLocation] x y
+    set mean [expr {$chain < 15 ? $core_mean : $ctl_mean}]
+    set flops [head_first [lindex $chains $chain] $mean $::env(GORAL_SCAN_HEAD_BAND_PS) $x $y]
+    lset chains $chain $flops
+    puts [format "Scan chain %d head: %s at %.1f ps, mean %.1f ps" $chain \
+        [[lindex $flops 0 0] getName] [lindex $flops 0 3] $mean]
 }
 
 # Reconnect each SI pin. A chain starts at its scan input buffer and ends at its scan output buffer,
