@@ -23,11 +23,13 @@ proc add_clock_buffer {name master input x y} {
 }
 
 # Clock nets over the slew limit
-# 50 ps at the slow corner on placement estimates leaves room under sign-off's 60 ps at the typical
-# corner for the routed wires.
+# In run route-12 no clock pin read over 45.4 ps at the typical corner on placement estimates, but
+# sign-off found six over its 60 ps there after routing, up to 70.9 ps. The worst estimated net,
+# clknet_2_2_0_job/header_clock, went from 45.4 to 65.3 ps. Nets are therefore split from 35 ps at
+# the slow corner on estimates.
 source flow/clock_split.tcl
 foreach pass {1 2} {
-    split_clock_nets 50 40 50 BUFx12f_ASAP7_75t_L
+    split_clock_nets 35 40 50 BUFx12f_ASAP7_75t_L
 }
 
 # Leaf balancing
