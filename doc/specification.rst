@@ -257,7 +257,7 @@ The core clock enters on the west edge, and a placed trunk of five BUFx16f stage
 
 Each clock gate is moved to the centre of its registers and sized to ICGx4 before the tree is built. Global placement puts a gate beside the logic of its enable, up to 100 um from its registers, and an ICGx1 at the end of such a wire gave 360 ps of slew in the first trial.
 
-Some nets that the tree builder leaves, mostly in the gated interpolator trees, drive their loads 70 to 140 um from the driver, and such a net read over 200 ps of slew at the slow corner. Every clock net over 50 ps at the slow corner on placement estimates is split into groups of loads at most 40 um across, each behind a BUFx12f of its own at the group's centre, with a BUFx12f repeater every 50 um on the way from the driver to a group that lies farther. The slew of these nets comes from the wire, so it reads nearly the same at the slow and the typical corner, and 50 ps leaves room under the sign-off limit of 60 ps at the typical corner for the routed wires. On the placement of run route-8 this left one clock pin over 60 ps at the typical corner on placement estimates, against 78 with a split at 80 ps and no repeaters (run cts-2). The repeaters make the gated interpolator trees later, so that core's leaves end 85 ps apart after the balance rather than 54 ps. The registers on port paths stay within 14 ps of core's mean arrival.
+Some nets that the tree builder leaves, mostly in the gated interpolator trees, drive their loads 70 to 140 um from the driver, and such a net read over 200 ps of slew at the slow corner. Every clock net over 35 ps at the slow corner on placement estimates is split into groups of loads at most 40 um across, each behind a BUFx12f of its own at the group's centre, with a BUFx12f repeater every 50 um on the way from the driver to a group that lies farther. The slew of these nets comes from the wire, so it reads nearly the same at the slow and the typical corner. On the placement of run route-8 a split at 50 ps left no clock pin over 60 ps at the typical corner on placement estimates, against 78 with a split at 80 ps and no repeaters (run cts-2). After routing, sign-off still found six pins over 60 ps, up to 70.9 ps, on nets that read at most 45.4 ps on estimates (run route-12), so the split starts at 35 ps. The repeaters make the gated interpolator trees later, so that core's leaves end 85 ps apart after the balance rather than 54 ps. The registers on port paths stay within 14 ps of core's mean arrival.
 
 The tree builder balances each gated branch against the others only coarsely, and its leaves came out 150 ps apart at the slow corner. We add delay chains of BUFx2 cells in front of every leaf buffer that is early, up to the 90th percentile of the leaf arrivals. The first pass takes 20 ps a stage, and the second tops the chains up by the stage delay that the first measured (about 18 ps).
 
@@ -283,7 +283,7 @@ The modes are ``func`` and ``shift``. Scan is full, so all flops are scan flops 
 
 There are 16 chains. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. In the RTL, ``scan_out`` reads 0, which an assertion in the top checks. In the layout each bit follows the last flop of its chain, also in functional operation.
 
-The chains are stitched twice. After global placement they are stitched by location, so that the placer and the early checks see every scan path. After the clock tree they are stitched again by clock leaf: each core chain takes whole leaf nets in a band of the die, south to north, and visits its leaves from the latest clock arrival to the earliest. A shift hop between two leaves then never captures on a later clock than it launches, and within one leaf the clocks differ by a few picoseconds. The first stitching hopped between leaves up to 100 ps apart, and hold repair before global routing had placed 6,874 hold buffers (runs cts-1 and route-1). Stitched by leaf, the same repairs placed 608 (run route-2). In run route-2 the 15 core chains hold 958 to 972 flops each and chain 15 holds the 859 ctl flops.
+The chains are stitched twice. After global placement they are stitched by location, so that the placer and the early checks see every scan path. After the clock tree they are stitched again by clock leaf: each core chain takes whole leaf nets in a band of the die, south to north, and visits its leaves from the latest clock arrival to the earliest. A shift hop between two leaves then never captures on a later clock than it launches, and within one leaf the clocks differ by a few picoseconds. The first stitching hopped between leaves up to 100 ps apart, and hold repair before global routing had placed 6,874 hold buffers (runs cts-1 and route-1). Stitched by leaf, the same repairs placed 608 (run route-2). In run route-2 the 15 core chains hold 958 to 972 flops each and chain 15 holds the 859 ctl flops. A chain's first flop is a port register of the scan input, and a head from the latest leaf lay up to 81 ps after the mean of core's port registers in run route-12, against the sign-off limit of 44.45 ps. Each chain therefore starts at the flop nearest its scan input buffer among those within 10 ps of its clock's mean arrival, and the one hop from there into the latest leaf takes a few hold buffers.
 
 Port budgets
 ------------

@@ -357,3 +357,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0 router markers
      -
+   * - route-12, renamed copy
+     - ``4b3cf4f``, ``133ee2f``
+     - repair stage, setup stage, fill, GDS and the whole sign-off (SIGNOFF FAIL, 23 passed)
+     - +13.6
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, 0 deck markers
+     - 22,285.2
