@@ -366,3 +366,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0 router markers, 0 deck markers
      - 22,285.2
+   * - route-13
+     - ``571c2a5``
+     - global routing; detailed routing running
+     - +10.3 (global routing)
+     - 0
+     -
+     - 0
+     -
+     -

@@ -8,7 +8,7 @@ The picture is the detailed route of run route-12 (window SRAM columns in grey, 
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added, at commit `8e3c6f9`, for a failing sign-off check, and the synthesized netlist stayed the same byte for byte. The latest sign-off is that of run route-12: `make signoff` in a clean clone with the power grid of commit `145ad34` and the tree stage of commit `b331df5`, routed without a marker, then, as a renamed copy, taken through the repair stage, the setup stage of commit `133ee2f`, fill and the GDS, and judged by the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL with 23 checks passed. Setup and hold are met at every corner in both modes, the static drop now passes on both rails (VDD 1.10%, VSS 1.81%), and routing, DRC and LVS are clean. Still missed are core port skew (80.9 ps at SS against 44.45 ps, on five scan chain heads), six clock pins over the 60 ps clock slew at TT (70.9 ps at worst), transition on 32 signal pins (183.6 ps at worst), and `rtl`, which fails on a fault of the check itself. Each miss stands in `signoff/pending` with its figure, and the verdict was FAIL rather than OPEN only because the `ir` row matched nothing once the drop passed; that row is removed. Commits `8986345`, `571c2a5` and `8cd13bb` address the three layout misses, and run route-13 rebuilds the design with them. The run record is `runs/route-12.rst`.
 
-Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow, and its detailed routing was stopped before it ended (`runs/route-11.rst`). Run cts-2 found that route-11's tree still had 78 clock pins over 60 ps at TT on placement estimates, since these slews come from the wire and read nearly the same at SS, and commit `b331df5` splits clock nets at 50 ps with a repeater every 50 um, which left none (`runs/cts-2.rst`). Run route-12 is `make signoff` in a clean clone with an empty build folder, with that tree stage and the grid change of commit `145ad34` for the VSS drop. Its placement is route-8's cell for cell. It reached global routing with no overflow and setup at +10.0 ps, and detailed routing ended with no marker, but the repair stage could not read its own SPEF back, because the tree stage had put spaces into the names of the SRAM delay buffers. Commit `f3ef828` corrects those names. A copy of route-12's routed database with the 122 names changed by a scratch script to the corrected ones then went on through the repair stage, the setup stage (whose lookup of bracketed names commit `133ee2f` mended), fill and the whole sign-off, whose figures head the table below. The clone's tree and global routing, rebuilt at `f3ef828`, matched route-12's cell for cell and guide for guide (`runs/route-12.rst`). Run route-13 rebuilds the design from the tree stage at commit `571c2a5`, with chain heads near the clock's mean, clock nets split from 35 ps and a split of slow signal nets in the repair stage; its tree stage and global routing were running when this was written.
+Run route-4 was the first full pass, with 8,375 router markers left. Runs route-5 to route-7 worked on the repair stage, the clock nets' layers and the power grid (`runs/route-5.rst` to `runs/route-7.rst`). Run route-8 rebuilt the design from the RTL on a new machine with two rows between stacked window SRAMs, and its detailed route ended with no router marker (`runs/route-8.rst`). Run route-9 reran the repair stage on it: without clock-buffer copies, with the global routes of the first pass kept, and with only the changed pins' nets rerouted, it placed 55 cells and rerouted 125 nets, and the router ended with no marker after two marker steps. Run route-10 added the setup stage on that route. Run route-11, with the clock-tree changes of commit `faaa92f` (trunk direction, delay chains sized by measured stage delay, slow clock nets split) on route-8's placement, reached global routing with no overflow, and its detailed routing was stopped before it ended (`runs/route-11.rst`). Run cts-2 found that route-11's tree still had 78 clock pins over 60 ps at TT on placement estimates, since these slews come from the wire and read nearly the same at SS, and commit `b331df5` splits clock nets at 50 ps with a repeater every 50 um, which left none (`runs/cts-2.rst`). Run route-12 is `make signoff` in a clean clone with an empty build folder, with that tree stage and the grid change of commit `145ad34` for the VSS drop. Its placement is route-8's cell for cell. It reached global routing with no overflow and setup at +10.0 ps, and detailed routing ended with no marker, but the repair stage could not read its own SPEF back, because the tree stage had put spaces into the names of the SRAM delay buffers. Commit `f3ef828` corrects those names. A copy of route-12's routed database with the 122 names changed by a scratch script to the corrected ones then went on through the repair stage, the setup stage (whose lookup of bracketed names commit `133ee2f` mended), fill and the whole sign-off, whose figures head the table below. The clone's tree and global routing, rebuilt at `f3ef828`, matched route-12's cell for cell and guide for guide (`runs/route-12.rst`). Run route-13 rebuilds the design from the tree stage at commit `571c2a5`, with chain heads near the clock's mean, clock nets split from 35 ps and a split of slow signal nets in the repair stage; its tree stage and global routing are done (no overflow, setup +10.3 ps, no clock pin over 60 ps at TT on placement estimates), and its detailed routing was running when this was written (`runs/route-13.rst`).
 
 ## Targets and results
 
