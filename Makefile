@@ -338,13 +338,18 @@ reset-x-fault:
 check-plan: $(global_place_RESULT)
 	PLAN_ODB=$< openroad -exit -no_splash scripts/check_plan.tcl
 
-# The same check on a copy with two north pins swapped must fail.
+# The same check must fail on a copy with two north pins swapped, and on one with its die raised.
 check-plan-fault: $(global_place_RESULT)
 	PLAN_ODB=$< SWAPPED_ODB=$(BUILD)/swapped_pins.odb openroad -exit -no_splash scripts/swap_pins.tcl
 	if PLAN_ODB=$(BUILD)/swapped_pins.odb openroad -exit -no_splash scripts/check_plan.tcl \
 		> $(BUILD)/swapped_pins.log 2>&1; then \
 		echo "check_plan passed a database with two north pins swapped"; exit 1; fi
 	grep "FAIL pins: north order" $(BUILD)/swapped_pins.log
+	PLAN_ODB=$< STRETCHED_ODB=$(BUILD)/stretched_die.odb openroad -exit -no_splash scripts/stretch_die.tcl
+	if PLAN_ODB=$(BUILD)/stretched_die.odb openroad -exit -no_splash scripts/check_plan.tcl \
+		> $(BUILD)/stretched_die.log 2>&1; then \
+		echo "check_plan passed a database with its die raised on the north"; exit 1; fi
+	grep "FAIL outline" $(BUILD)/stretched_die.log
 
 # The flow stops on an illegal macro, an unconnected supply or an unconstrained endpoint after scan
 # stitching. Its logs must also show no constraint that matched nothing and no port without a delay.

@@ -107,6 +107,24 @@ if {$utilization < 53.0 || $utilization > 58.0} {
 }
 result [format "utilization %.1f%%" $utilization] $problems
 
+# Outline: a rectangle at 1.4:1 with the long edge north, and the die 2.16 um outside the core on
+# every side. Snapping to sites and rows moves the ratio by less than 0.1%.
+set problems {}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+if {abs($aspect - 1.4) > 0.005} {
+    lappend problems [format "core aspect %.4f is not 1.4" $aspect]
+}
+set margin [expr {round(2.16 * $dbu)}]
+foreach {side gap} [list west [expr {[$core xMin] - [$die xMin]}] \
+                         south [expr {[$core yMin] - [$die yMin]}] \
+                         east [expr {[$die xMax] - [$core xMax]}] \
+                         north [expr {[$die yMax] - [$core yMax]}]] {
+    if {$gap != $margin} {
+        lappend problems "die margin on the $side is [microns $gap] um, not 2.16 um"
+    }
+}
+result [format "outline core %s x %s um" [microns [$core dx]] [microns [$core dy]]] $problems
+
 # SRAM columns: window SRAM 8 * buffer + 2 * field + bank stands in column A (L0 bank 0, MY),
 # B (L0 bank 1), C (L1 bank 0, MY) or D (L1 bank 1), four to a column, from the south core edge up.
 set columns {}
