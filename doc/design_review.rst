@@ -3,7 +3,7 @@ goral-bpr design review
 
 The plan was reviewed before any design work. The reviewers had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then changed as listed below, and the specification describes the changed design. Findings R11 and R12 come from a second reading of the changed plan. A later change to the architecture gets the same review.
 
-The bench runs named in the last column pass at commit ``9c66e9f``, and the placement runs are recorded under ``runs/``. The clock-tree and sign-off runs have not been made yet, so R8 and R9 are not yet covered by a run.
+The bench runs named in the last column pass at the RTL freeze (commit ``d7b6946``) and again in the whole sign-off run of run route-12, and the placement runs are recorded under ``runs/``. That sign-off run also covers R8 and R9. Its static drop at SS with the feed points was 1.10% on VDD and 1.81% on VSS, and its insertion delays at SS were 646.5 ps for ``core`` and 633.3 ps for ``ctl``. The hold buffers on crossing paths were not counted separately in that run.
 
 .. list-table::
    :header-rows: 1
