@@ -64,7 +64,32 @@ Global routing and its repairs took 46 minutes at four threads and ended without
 
 .. image:: route-13-congestion.png
 
+Detailed routing
+----------------
+
+Detailed routing ran alone on the machine at fourteen threads (``make signoff NUM_CORES=14``, which resumed from the stamps) and ended with no marker after iteration 6, in 2 h 31 min with a peak of 44.6 GB. The markers after iterations 0 to 6 were 44,226, 6,495, 4,484, 201, 27, 9 and 0 (route-12: 43,617, 6,290, 4,306, 201, 24, 1, 1 and 0). The route used 1,319,848 um of wire and 1,681,361 vias (route-12: 1,312,171 um and 1,667,814). The tree stage had placed 136 more clock buffers and 639 more hold buffers than route-12's, which likely accounts for the extra wire, though it was not traced net by net::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 1319848 um.
+    Elapsed time: 2:31:12[h:]min:sec. CPU time: user 106089.82 sys 2866.87 (1200%). Peak memory: 44578936KB.
+
+Repair stage
+------------
+
+On the extracted route, before repair, setup read +5.3 ps and hold -22.0 ps, and the resizer counted 18 slew violations. ``repair_design`` then placed 31 buffers on 29 nets and resized 2 cells, and the new split of slow signal nets found 16 nets over 135 ps and split them with 23 buffers. Hold repair placed 103 buffers on 80 endpoints and ended at +6.0 ps, short of its 10 ps margin::
+
+    [INFO RSZ-0038] Inserted 31 buffers in 29 nets.
+    route_repair: 16 signal nets over 135 ps split, 23 buffers
+    [INFO RSZ-0046] Found 80 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 103 hold buffers.
+    route_repair: cells added 157 resized 2 vt_swapped 0 moved 1 reconnected 300 removed 0
+    route_repair: 340 nets touched, 143 wires destroyed, 143 kept their global route, 157 given a box over their pins
+
+The router left 2,014 markers after routing the changed nets (route-12: 1,705).
+
 Not yet run
 -----------
 
-Detailed routing started at fourteen threads when this record was written. The repair stage with its new signal split, the setup stage, fill, the GDS, the whole sign-off and the project's own checks follow, and none of the three changes has been judged by sign-off yet.
+The marker steps of the repair stage were running when this was written. The setup stage, fill, the GDS, the whole sign-off and the project's own checks follow, and none of the three changes has been judged by sign-off yet.
