@@ -8,9 +8,25 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# Net names
+# The repair stage names each split buffer's output net after the buffer. The SPEF reader then takes
+# that net's nodes (name:index) for pins of the buffer and drops them (STA-1652, run route-13), and a
+# Verilog netlist cannot hold a net and an instance of one name. Such nets take a suffix, as they do
+# before global routing, and the renamed database is the one extracted.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "route_timing: $renamed nets renamed"
+set renamed_odb $::env(RESULTS_DIR)/5_4_route_timing.odb
+write_db $renamed_odb
+
 # Extracted parasitics, in a session of their own as in the repair stage
 set spef $::env(RESULTS_DIR)/5_4_route_timing.spef
-set ::env(EXTRACT_ODB) $::env(RESULTS_DIR)/5_3_fillcell.odb
+set ::env(EXTRACT_ODB) $renamed_odb
 set ::env(EXTRACT_SPEF) $spef
 exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) flow/route_extract.tcl \
     >@ stdout 2>@ stderr
