@@ -89,7 +89,106 @@ On the extracted route, before repair, setup read +5.3 ps and hold -22.0 ps, and
 
 The router left 2,014 markers after routing the changed nets (route-12: 1,705).
 
-Not yet run
------------
+The marker steps then took the route to no marker. The stage ended after 1 h 35 min with a peak of 47.9 GB, and the route held 1,320,057 um of wire and 1,684,875 vias::
 
-The marker steps of the repair stage were running when this was written. The setup stage, fill, the GDS, the whole sign-off and the project's own checks follow, and none of the three changes has been judged by sign-off yet.
+    route_repair: 2014 markers after routing the changed nets
+    route_repair: 561 markers after marker step 1
+    route_repair: 14 markers after marker step 2
+    route_repair: 0 markers after marker step 3
+
+Setup stage: names of the split nets
+------------------------------------
+
+The split names each buffer ``slew_split_N`` and its output net the same. The setup stage's SPEF reader took those nets' nodes (``slew_split_10:42``) for pins of the buffer and dropped them, with 492 warnings, and a Verilog netlist cannot hold a net and an instance of one name::
+
+    [WARNING STA-1652] build/results/asap7/goral_bpr/base/5_4_route_timing.spef line 5701016, pin slew_split_10:42 not found.
+
+The run was stopped there. Commit ``4859e8b`` renames such nets in the setup stage before it extracts, as global routing's preparation does for the tree's nets, so the repair stage's result stands and its stamp keeps it. The setup stage then read no warning, +5.0 ps of setup and +8.5 ps of hold, and swapped nothing (its margin is 5 ps)::
+
+    route_timing: 23 nets renamed
+    worst slack max 5.0
+    worst slack min 8.5
+    route_timing: 0 cells swapped to another Vt in 0 rounds
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=14`` went on through fill, the GDS and the whole ``signoff run`` into ``build/signoff/full`` (without ``--record``). The scan chain heads and the clock split met both clock checks, the signal split took the transition misses from 32 pins to 4, and hold, IR drop, DRC and LVS pass::
+
+    PASS  gatesim      24 of 24 items passed, 976 s
+    OPEN  electrical   11 of 13 items passed, 1188 s
+            fail slew/func/SS: 4 pins over; worst slew_split_1/A 0.1719 ns (at most 0.15), cost_l1/tile_sum/gen_level1[7].compress/_165_/Y 0.1691 ns (at most 0.15)
+    FAIL  slack        35 of 36 items passed, 1200 s
+            fail output_setup/func/SS: -0.002606 ns (at least 0), seq/n_kind[1]$_DFF_P_/QN to scan_out[11]; 2 of 184 endpoints miss, by 0.003824 ns in all
+    PASS  ir           2 of 2 items passed, 2034 s
+    FAIL  clocks       16 of 18 items passed, 2598 s
+            fail pending/port_skew/*: nothing fails under the pending row goral_bpr:clocks:port_skew/*: remove the row
+            fail pending/slew/*: nothing fails under the pending row goral_bpr:clocks:slew/*: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - route-12 (renamed copy)
+     - route-13
+   * - setup at SS in ``func``, worst register path
+     - +13.6 ps
+     - +5.0 ps
+   * - setup at SS in ``func``, output ports
+     - met
+     - -2.6 ps on ``scan_out[11]``, -1.2 ps on ``scan_out[12]``
+   * - setup at TT and FF in ``func``; ``shift`` at SS
+     - +145.6, +207.8 ps; +2.0 ns
+     - +132.4, +207.1 ps; +1.99 ns
+   * - hold at SS, TT and FF (both modes)
+     - +23.4, +17.3, +6.7 ps
+     - +18.0, +14.4, +8.4 ps
+   * - core port skew
+     - 80.9 ps at SS on 5 chain heads
+     - met at SS, TT and FF
+   * - clock pins over 60 ps at TT
+     - 6 of 15,346, worst 70.9 ps
+     - none
+   * - signal pins over 150 ps
+     - 32 at SS, 11 at TT, 39 at FF, worst 183.6 ps
+     - 4 at SS, none at TT or FF, worst 171.9 ps
+   * - static drop at SS, VDD and VSS
+     - 1.10%, 1.81%
+     - 1.09%, 1.81%
+   * - SLVT share (``check-cells``)
+     - 28.98%
+     - 28.96% (48,853 of 168,668 cells)
+   * - hold buffers, share of cell area
+     - 3.23%
+     - 3.42% (765.1 of 22,379.6 um2)
+
+.. image:: route-13.png
+
+The picture is the final database, cells coloured by unit as in the README.
+
+``make check-cells`` and ``make scan-shift`` were run by hand on the final database and netlist while sign-off ran, and both passed (all 16 chains shifted).
+
+The two new misses
+------------------
+
+Three of the four slew pins are inputs of split buffers, and the fourth is a driver of one. The split of commit ``8cd13bb`` puts a buffer at the middle of each group of far loads, but where the loads form one group, or a weak driver feeds the groups over a long wire, that buffer only moves the slow edge to its own input. ``cost_l1/tile_sum/level1[305]`` is an XNOR2x1 whose one load lies 48.8 um away, so the split buffer stands at the far end of the same wire (171.9 ps at its input, 169.1 ps at the XNOR2x1's output). ``win/net58368`` is a BUFx2 driving two split buffers over 40 x 36 um (166.5 and 155.5 ps).
+
+The same split put ``slew_split_17`` (41.6 ps) at the end of scan chain 11's tail, in front of the ``scan_out[11]`` port buffer. Sign-off times the scan outputs in ``func`` against the core output budget, but the setup stage times the flow's SDC, which leaves the scan ports free, so it never saw those paths.
+
+The next repair stage should split only groups that hold more than one load, give a weak driver of a split net a stronger twin, and have the setup stage time the sign-off SDC of both modes. These changes are not yet made.
+
+Verdict
+-------
+
+The routing check passed after 4,117 s, and the run ended::
+
+    PASS  routing      6 of 6 items passed, 4117 s
+    figures: ... cell_area_um2=22380 wire_length_um=1.3201e+06 power_mw=183.62 period_ns=0.889 setup_slack_ns=-0.002606 hold_slack_ns=0.00837 ...
+    SIGNOFF FAIL goral_bpr (not signed off): 24 passed; failed: slack, clocks; open: rtl, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``clocks`` failed only because its two pending rows matched nothing, and they are removed. The run was not made with ``--record``, so ``runs/signoff.csv`` still holds route-12's figures.
+
+Not run
+-------
+
+The project's checks that ``make signoff`` runs after sign-off (``check-plan``, ``reset-x``, ``latency``) had not ended when this was written, and ``make views`` was not run on this database.

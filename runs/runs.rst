@@ -367,11 +367,11 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0 router markers, 0 deck markers
      - 22,285.2
    * - route-13
-     - ``571c2a5``
-     - global routing; detailed routing running
-     - +10.3 (global routing)
+     - ``571c2a5``, ``4859e8b``
+     - detailed routing, repair stage, setup stage, fill, GDS and the whole sign-off (SIGNOFF FAIL, 24 passed)
+     - -2.6 (``scan_out[11]``; registers +5.0)
+     - -3.8
+     - +8.4 (FF)
      - 0
-     -
-     - 0
-     -
-     -
+     - 0 router markers, ``routing`` and ``drc`` passed
+     - 22,379.6
