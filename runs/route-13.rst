@@ -191,4 +191,4 @@ The routing check passed after 4,117 s, and the run ended::
 Not run
 -------
 
-The project's checks that ``make signoff`` runs after sign-off (``check-plan``, ``reset-x``, ``latency``) had not ended when this was written, and ``make views`` was not run on this database.
+Of the project's checks that ``make signoff`` runs after sign-off, ``check-plan`` passed (with its new outline item: core 341.658 x 244.080 um) and ``check-cells`` passed. ``scan-shift``, which had passed when run by hand, was running again, and ``reset-x`` and ``latency`` had not started when this was written. ``make views`` was not run on this database.
