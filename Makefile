@@ -246,9 +246,11 @@ adopt: $(STAMPS)/variables
 # The whole sign-off run in both modes, then the project's own checks. A failed run stops there.
 # Known misses on the pending list leave the run open, which does not stop it.
 # The project's own checks run whatever the verdict, and the target fails if either part does.
+# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(finish_RESULT)
 	status=0; \
-	signoff run signoff/goral_bpr.toml --out $(BUILD)/signoff/full -j $(NUM_CORES) || status=1; \
+	signoff run signoff/goral_bpr.toml --out $(BUILD)/signoff/full -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1; \
 	exit $$status
 

@@ -88,6 +88,8 @@ export PRE_FILLCELL_TCL = flow/route_repair.tcl
 export GORAL_REPAIR_SLEW_MARGIN = 10
 export GORAL_REPAIR_SPLIT_SLEW_PS = 135
 export GORAL_REPAIR_SPLIT_DIAMETER_UM = 10
+# Drivers of the split nets are resized up to a drive of 6: BUFx2 to BUFx6f, XNOR2x1 to XNOR2x2.
+export GORAL_REPAIR_SPLIT_MAX_DRIVE = 6
 export GORAL_REPAIR_HOLD_MARGIN_PS = 10
 export GORAL_REPAIR_ROUTE_STEPS = 20
 

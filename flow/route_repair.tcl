@@ -74,57 +74,17 @@ repair_design -slew_margin $::env(GORAL_REPAIR_SLEW_MARGIN) -cap_margin 10 -verb
 # A second repair_design on the same parasitics found neither. The loads of each such net are cut into
 # groups no wider than the diameter, each behind a buffer of its own at its centre. Clock nets are
 # the tree's.
-source flow/clock_split.tcl
-set ::slew_split_count 0
-
-proc split_slow_signal_nets {slew_limit_ps diameter_um buffer_cell} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $buffer_cell]
-
-    set slow {}
-    foreach pin [get_pins -hierarchical * -filter "direction==input"] {
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew <= $slew_limit_ps} continue
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
-        dict set slow [$net getName] $net
-    }
-
-    set added 0
-    dict for {name net} $slow {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                lassign [[$iterm getInst] getLocation] x y
-            }
-            lappend loads [list $iterm $x $y]
-        }
-        foreach group [split_groups $loads [expr {$diameter_um * $dbu}]] {
-            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-            set buffer_name slew_split_[incr ::slew_split_count]
-            set buffer [odb::dbInst_create $block $master $buffer_name]
-            set output [odb::dbNet_create $block $buffer_name]
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $output
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-            $buffer setPlacementStatus PLACED
-            incr added
-        }
-    }
-    puts "route_repair: [dict size $slow] signal nets over $slew_limit_ps ps split, $added buffers"
-}
-
+#
+# In run route-13 that left 4 pins over 150 ps at SS in sign-off, all on weak drivers: an XNOR2x1
+# whose one load stood 48.8 um away got a buffer beside that load, so its own output (169.1 ps) and
+# the buffer's input (171.9 ps) still carried the whole wire, and a BUFx2 drove two split buffers over
+# 40 x 36 um. A net whose loads form one group therefore gets no buffer, and the driver of every net
+# found here is resized to its strongest twin of the same Vt, up to the drive given, where the
+# don't-use list allows one. A buffer's output net takes the suffix _net, since a net and an instance
+# of one name break the SPEF reader and a Verilog netlist.
+source flow/signal_split.tcl
 split_slow_signal_nets $::env(GORAL_REPAIR_SPLIT_SLEW_PS) $::env(GORAL_REPAIR_SPLIT_DIAMETER_UM) \
-    BUFx6f_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L $::env(GORAL_REPAIR_SPLIT_MAX_DRIVE)
 repair_timing -hold -hold_margin $::env(GORAL_REPAIR_HOLD_MARGIN_PS) -setup_margin 0 -max_passes 5 -verbose
 
 # Legalization

@@ -3,9 +3,25 @@
 # stays valid and the router does not run again. The repair stage before this one times the nets that
 # its own repairs change without wires, and in run route-9 an HB1xp67 that it placed read +17.1 ps
 # there and -43.7 ps in sign-off.
+#
+# The database is read as the flow's load_design reads it, but without the SDC written at global
+# routing. That one ties each port budget to the register that stood at the mean clock arrival then
+# (interp_l0/capture_data[188]), which on route-13's database stood 8.3 ps after sign-off's register at
+# SS (748.8 against 740.5 ps), so scan_out[11], which sign-off failed by 2.6 ps, passed here by 5.6 ps.
+# The project's SDC is read after the extracted parasitics instead, and measures the mean arrival on
+# them: on the same database and SPEF that gave sign-off's register and -2.6 ps on scan_out[11]
+# (scratch probes); read before them, it gave +71.2 ps there and -45.9 ps elsewhere.
+#
+# Only the functional SDC is timed, with scan_en free as in the flow. The shift mode had 1.99 ns of
+# setup slack in route-13's sign-off, and this stage only makes cells faster.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
 # Net names
@@ -48,6 +64,9 @@ proc report_timing_state {label} {
 
 source flow/cell_shapes.tcl
 read_parasitics $spef
+set ::clock_tree_built 1
+source $::env(GORAL_SDC)
+set_propagated_clock [all_clocks]
 report_timing_state "before the Vt swaps"
 
 set masters_before {}
