@@ -173,9 +173,9 @@ The two new misses
 
 Three of the four slew pins are inputs of split buffers, and the fourth is a driver of one. The split of commit ``8cd13bb`` puts a buffer at the middle of each group of far loads, but where the loads form one group, or a weak driver feeds the groups over a long wire, that buffer only moves the slow edge to its own input. ``cost_l1/tile_sum/level1[305]`` is an XNOR2x1 whose one load lies 48.8 um away, so the split buffer stands at the far end of the same wire (171.9 ps at its input, 169.1 ps at the XNOR2x1's output). ``win/net58368`` is a BUFx2 driving two split buffers over 40 x 36 um (166.5 and 155.5 ps).
 
-The same split put ``slew_split_17`` (41.6 ps) at the end of scan chain 11's tail, in front of the ``scan_out[11]`` port buffer. Sign-off times the scan outputs in ``func`` against the core output budget, but the setup stage times the flow's SDC, which leaves the scan ports free, so it never saw those paths.
+The same split put ``slew_split_17`` (41.6 ps) at the end of scan chain 11's tail, in front of the ``scan_out[11]`` port buffer. Sign-off times the scan outputs in ``func`` against the core output budget, and so does the flow's SDC, so this record first gave a wrong cause (scan ports left free). Scratch probes on this run's setup-stage database and its own SPEF found the right one: the setup stage read the SDC written at global routing, which ties each port budget to the register that stood at the mean clock arrival then (``interp_l0/capture_data[188]``, 748.8 ps at SS on this database). Sign-off measures the mean on the final layout and took a register at 740.5 ps, so ``scan_out[11]`` read +5.6 ps in the setup stage and -2.6 ps in sign-off. The project's SDC, read after the same SPEF, took sign-off's register and gave -2.6 ps; read before the SPEF, it gave +71.2 ps there.
 
-The next repair stage should split only groups that hold more than one load, give a weak driver of a split net a stronger twin, and have the setup stage time the sign-off SDC of both modes. These changes are not yet made.
+The next repair stage should split only groups that hold more than one load, give a weak driver of a split net a stronger twin, and have the setup stage read the project's SDC after the extracted parasitics. Commit ``641302b`` makes these changes (run route-14).
 
 Verdict
 -------

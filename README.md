@@ -10,7 +10,7 @@ The picture is the final database of run route-13 (window SRAM columns in grey, 
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added (commit `8e3c6f9`), and the synthesized netlist stayed the same byte for byte.
 
-The latest sign-off is that of run route-13 (`runs/route-13.rst`): `make signoff` in a clean clone, resumed from its stamps at the tree stage with commit `571c2a5` and at the setup stage with commit `4859e8b`, and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL with 24 checks passed, failing `slack` and, only on its two stale pending rows (now removed), `clocks`, with `rtl` and `electrical` open. Core port skew and clock slew now pass, the transition misses fell from 32 pins to 4 (at SS only), and hold, IR drop, DRC and LVS pass. Two scan outputs miss setup at SS by 2.6 and 1.2 ps, and four signal pins miss transition at SS (worst 171.9 ps). Both come from the repair stage's new split of slow nets, whose buffers stand at the far end of long wires from weak drivers, and the setup stage never timed the scan outputs. `rtl` fails on a fault of the check itself. Every miss stands in `signoff/pending` with its figure, and the cause and next fix are in the run record.
+The latest sign-off is that of run route-13 (`runs/route-13.rst`): `make signoff` in a clean clone, resumed from its stamps at the tree stage with commit `571c2a5` and at the setup stage with commit `4859e8b`, and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL with 24 checks passed, failing `slack` and, only on its two stale pending rows (now removed), `clocks`, with `rtl` and `electrical` open. Core port skew and clock slew now pass, the transition misses fell from 32 pins to 4 (at SS only), and hold, IR drop, DRC and LVS pass. Two scan outputs miss setup at SS by 2.6 and 1.2 ps, and four signal pins miss transition at SS (worst 171.9 ps). Both come from the repair stage's new split of slow nets, whose buffers stand at the far end of long wires from weak drivers, and the setup stage timed the scan outputs against a stale port reference. `rtl` fails on a fault of the check itself. Every miss stands in `signoff/pending` with its figure, and the cause and next fix are in the run record.
 
 The history of the runs is in `runs/runs.rst`.
 
@@ -79,8 +79,8 @@ Run route-12 is the first `make signoff` from a clean checkout. It stopped in th
 ## Open items
 
 - Not signed off (run route-13, SIGNOFF FAIL, 24 checks passed). Every miss is in `signoff/pending` with its figure.
-- Setup at SS on two scan outputs, -2.6 and -1.2 ps (route-13). The repair stage's split put a buffer of 41.6 ps at the end of chain 11's tail, and the setup stage times the flow's SDC, which leaves the scan ports free. The setup stage is to time the sign-off SDC of both modes.
-- Transition: 4 pins over 150 ps at SS, worst 171.9 ps (route-13; route-12: 32). Three are inputs of split buffers placed at the far end of a long wire from a weak driver, and one is such a driver. The split is to leave nets whose loads form one group and give weak drivers a stronger twin.
+- Setup at SS on two scan outputs, -2.6 and -1.2 ps (route-13). The repair stage's split put a buffer of 41.6 ps at the end of chain 11's tail, and the setup stage read the SDC written at global routing, whose port budgets count from a register 8.3 ps later than sign-off's, so it read +5.6 ps there. Commit `641302b` has the setup stage read the project's SDC after the extracted parasitics; a probe on route-13's database then gave sign-off's -2.6 ps. Run route-14 is to show it.
+- Transition: 4 pins over 150 ps at SS, worst 171.9 ps (route-13; route-12: 32). Three are inputs of split buffers placed at the far end of a long wire from a weak driver, and one is such a driver. Commit `641302b` leaves nets whose loads form one group and gives the driver of each slow net its strongest twin up to a drive of 6; run route-14 is to show it.
 - Core port skew and clock slew, missed in route-12, pass in route-13 with chains that start near the clock's mean (commit `8986345`) and clock nets split from 35 ps (commit `571c2a5`).
 - Sign-off's `rtl` check pairs registers by name and fails on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs (runs route-4, route-10, route-12 and route-13), because Yosys widens unpacked arrays and keeps one of several equal registers under its own name. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool. `equiv` (the final netlist proved equal to the synthesized one) and `gatesim` (24 of 24 runs on both netlists) stand in for it.
 - Size. Synthesis gives 141,909 cells against about 50,000 planned (route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
