@@ -96,9 +96,9 @@ proc swap_round {margin_ps cells_per_path} {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
-            set cell [get_cells -quiet -of_objects $pin]
-            if {[llength $cell] == 1 && [get_property $pin direction] eq "output"} {
-                lappend delays [list [expr {$arrival - $previous_arrival}] $cell]
+            # A path to an output port ends on the port, which is no cell
+            if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                lappend delays [list [expr {$arrival - $previous_arrival}] [get_cells -of_objects $pin]]
             }
             set previous_arrival $arrival
         }
