@@ -26,7 +26,7 @@ Clocks
 
 ``clk_ctl`` must be divided by two from ``clk_core`` at the top, synchronous to it, with its rising edges aligned to every other rising edge of ``clk_core``. The block times the paths between the two as related clocks, with no synchronizers. The skew between the ``clk_core`` and ``clk_ctl`` ports must stay within 20 ps at every corner. The top must balance the two clocks to that limit and check it, because block sign-off already spends the 20 ps in its crossing uncertainty and cannot see a larger skew.
 
-Inside the block both trees start from one tap at the die centre, with matched insertion delays. In the sign-off of run route-12 the insertion delay of ``core`` was 646.5 ps at SS, 498.3 ps at TT and 414.4 ps at FF, and that of ``ctl`` 633.3, 485.5 and 403.5 ps. The port budgets count from the mean clock arrival at the block's registers, so the top must balance its tree so that the neighbour's registers on the north ports see the same arrival as that mean.
+Inside the block both trees start from one tap at the die centre, with matched insertion delays. In the sign-off of run route-14 the mean insertion delay of ``core`` was 692.6 ps at SS, 531.4 ps at TT and 440.4 ps at FF, and that of ``ctl`` 684.8, 523.7 and 433.7 ps. The port budgets count from the mean clock arrival at the block's registers, so the top must balance its tree so that the neighbour's registers on the north ports see the same arrival as that mean.
 
 Resets
 ------

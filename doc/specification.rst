@@ -409,7 +409,7 @@ The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, and M7 strap
 
 Static IR drop is judged at SS (0.63 V) and must stay within 2% per rail, 12.6 mV on VDD and 12.6 mV on VSS. The whole 2% belongs to this block because it has no inner levels to share it with, and the top's own drop on M8 and M9 adds to it. The grid is fed only where the top's M8 straps cross our M7 straps, at a pitch assumed to be 25 um, so about ten feed points lie along each M7 strap over the core's 244 um height. Feeding along whole straps would read better than the block will see in the chip.
 
-Each window SRAM counts 3.5 mW and each source SRAM 2 mW, 16 x 3.5 + 2 x 2 = 60 mW for the macros, about 95 mA at 0.63 V. Sign-off takes the logic's power from the activity of the workload run. In run route-12 it read 183.0 mW at SS in all, which is an estimate, because the SRAM views are not characterized.
+Each window SRAM counts 3.5 mW and each source SRAM 2 mW, 16 x 3.5 + 2 x 2 = 60 mW for the macros, about 95 mA at 0.63 V. Sign-off takes the logic's power from the activity of the workload run. In run route-14 it read 183.6 mW at SS in all, of which 117.4 mW are the SRAMs', and the figure is an estimate, because the SRAM views are not characterized.
 
 The first routed run (run route-4) missed the limit on VDD at 3.20%, and the worst nodes all lie on the VDD rail of the first row above the window SRAMs. That rail has no vias to the M5 straps over the width of each SRAM. The core grid's M5 straps stop at the SRAM's 2 um halo, 9 nm below the rail, which leaves too little strap to enclose a via, so pdngen leaves the stack out and the rail is fed only from beyond the SRAM's ends (read from the floorplan database of that run). With the SRAM grid's halo cut from 2 um to 1 um at the north and south edges, pdngen places the stack on that rail as on every other (checked on the floorplan database of run route-6).
 

@@ -2,39 +2,39 @@
 
 goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast encoder, hardened as one block, `goral_bpr`, on ASAP7 at 889 ps (1.125 GHz at SS, 0.63 V, 100 C) with 18 SRAMs. For each job it refines the upstream L0 and L1 vectors of a block of up to 32 x 32 to quarter-sample accuracy over four reference fields, costs the merge candidates, both lists and the bi pair by 8 x 8 Hadamard SATD plus lambda-weighted vector bits, and returns the cheapest mode with its vectors and cost. The chip carries two units for eight 1080i60 channels. A second revision, `goral_bpr_b`, will take the B-stepping hold and transition ECO on the same database.
 
-![Routed layout, cells coloured by unit](runs/route-13.png)
+![Routed layout, cells coloured by unit](runs/route-14.png)
 
-The picture is the final database of run route-13 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
+The picture is the final database of run route-14 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
 ## Status
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added (commit `8e3c6f9`), and the synthesized netlist stayed the same byte for byte.
 
-The latest sign-off is that of run route-13 (`runs/route-13.rst`): `make signoff` in a clean clone, resumed from its stamps at the tree stage with commit `571c2a5` and at the setup stage with commit `4859e8b`, and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Its verdict is SIGNOFF FAIL with 24 checks passed, failing `slack` and, only on its two stale pending rows (now removed), `clocks`, with `rtl` and `electrical` open. Core port skew and clock slew now pass, the transition misses fell from 32 pins to 4 (at SS only), and hold, IR drop, DRC and LVS pass. Two scan outputs miss setup at SS by 2.6 and 1.2 ps, and four signal pins miss transition at SS (worst 171.9 ps). Both come from the repair stage's new split of slow nets, whose buffers stand at the far end of long wires from weak drivers, and the setup stage timed the scan outputs against a stale port reference. `rtl` fails on a fault of the check itself. Every miss stands in `signoff/pending` with its figure, and the cause and next fix are in the run record.
+The latest sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. The verdict was SIGNOFF FAIL with 24 checks passed, because `slack` and `electrical` failed on two pending rows of route-13 that nothing fails under any more (now removed), and `rtl` stays open on a fault of the check itself (`signoff/pending`). So the only miss left is that tool row, and the design is not signed off while it stands.
 
 The history of the runs is in `runs/runs.rst`.
 
 ## Targets and results
 
-Figures are sign-off's on the routed and extracted database of run route-13 (commit `571c2a5`, with the setup stage of `4859e8b`), unless the row says otherwise. Older figures name their run.
+Figures are sign-off's on the routed and extracted database of run route-14 (commit `641302b`, with the setup stage of `6089e5b`), unless the row says otherwise. Older figures name their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | **missed** in `func` at SS on two scan outputs: -2.6 ps (`scan_out[11]`) and -1.2 ps, TNS -3.8 ps; registers +5.0 ps; +132.4 ps at TT, +207.1 ps at FF; `shift` +1.99 ns (route-12: +13.6 ps) | route-13 |
-| Hold, uncertainty 5 ps, at SS and FF | 0 or better | +18.0 ps at SS, +14.4 ps at TT, +8.4 ps at FF, in both modes | route-13 |
-| Max transition | 150 ps | **missed**: 4 pins over at SS, none at TT or FF, worst 171.9 ps, at buffers of the repair stage's split and one weak driver (route-12: 32 at SS, worst 183.6 ps) | route-13 |
-| Clock insertion and skew | port skew 44.45 ps, clock slew 60 ps at TT | core 692.7 ps at SS (531.5 TT, 440.4 FF), ctl 684.8 ps (523.7, 433.7); skew 106.0 ps at SS; core and ctl port skew met at every corner; no clock pin over 60 ps at TT (route-12: port skew 80.9 ps on 5 scan chain heads, 6 clock pins over) | route-13 |
-| SLVT share of cells | 32% at most | 28.96% (48,853 of 168,668), `make check-cells` on the final database | route-13 |
-| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 141,909 after synthesis, 168,668 after the tree and repairs, without fill and taps | route-13 |
+| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | +5.7 ps in `func` at SS (outputs +23.9 ps), TNS 0; +151.4 ps at TT, +209.6 ps at FF; `shift` +1.99 ns | route-14 |
+| Hold, uncertainty 5 ps, at SS and FF | 0 or better | +18.0 ps at SS, +14.4 ps at TT, +7.7 ps at FF, in both modes | route-14 |
+| Max transition | 150 ps | no pin over at any corner, worst 134.7 ps at SS (route-13: 4 pins over at SS, worst 171.9 ps) | route-14 |
+| Clock insertion and skew | port skew 44.45 ps, clock slew 60 ps at TT | mean insertion of core 692.6 ps at SS (531.4 TT, 440.4 FF), ctl 684.8 ps (523.7, 433.7); core arrivals spread over 105.3 ps at SS; core port skew 23.8 ps at SS, ctl 7.3 ps; slowest clock pin 51.5 ps at TT | route-14 |
+| SLVT share of cells | 32% at most | 28.97% (48,853 of 168,657), `make check-cells` on the final database | route-14 |
+| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 141,909 after synthesis, 168,657 after the tree and repairs, without fill and taps | route-14 |
 | Utilization at RTL freeze | 54% | 54.9% after global placement (`make check-plan`); core 341.7 x 244.1 um, die 346.0 x 248.4 um | route-3, `d7b6946`; route-8 |
-| Global routing overflow | 0 | 0 (M2 42.02% used, the busiest) | route-13 |
-| Routing, DRC and LVS | clean | sign-off's `routing`, `drc` (in the judged rules) and `lvs` checks pass (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | route-13 |
+| Global routing overflow | 0 | 0 (M2 42.02% used, the busiest); route-14 kept this global route | route-13 |
+| Routing, DRC and LVS | clean | sign-off's `routing`, `drc` (in the judged rules) and `lvs` checks pass (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | route-14 |
 | Cycles per 32 x 32 job, normalized to a row width of 8 | 3,150 | 2,855 (workload), 2,848 (every vector at a fractional vertical phase) | route-9 (bench) |
 | Job's last beat to first window read | 9 cycles | maximum 8 (mean 7.08 in the workload), `make latency`; also asserted in every bench run | bench, `8e3c6f9` |
 | Last predicted row to next centre | 11 cycles | maximum 10 in every run, `make latency` | bench, `8e3c6f9` |
-| Static IR drop per rail | 2% | VDD 1.09%, VSS 1.81% (11.4 mV, at the first source SRAM), with the grid of commit `145ad34` (route-10: VSS 2.81%); SRAM power is an estimate | route-13 |
-| Power at SS on the workload | | 183.6 mW, with each SRAM counted at its view's power plus the sheet's 3.5 or 2 mW; an estimate, since the SRAM views are not characterized | route-13 |
-| Hold-buffer share of cell area (judged on the ECO) | 10% | 3.42% (10,445 cells, 765.1 of 22,379.6 um2) | route-13 |
+| Static IR drop per rail | 2% | VDD 1.09%, VSS 1.81% (11.4 mV, at the first source SRAM), with the grid of commit `145ad34` (route-10: VSS 2.81%); SRAM power is an estimate | route-14 |
+| Power at SS on the workload | | 183.6 mW, 117.4 mW of it the SRAMs', each counted at its view's power plus the sheet's 3.5 or 2 mW; an estimate, since the SRAM views are not characterized | route-14 |
+| Hold-buffer share of cell area (judged on the ECO) | 10% | 3.42% (10,445 cells, 765.1 of 22,378.7 um2) | route-14 |
 | ECO: added and moved cells | 5%, 10% | ECO not started | |
 
 The bench, mutants (30 of 30 and 20 of 20 caught) and coverage (98.9% of lines, 98.2% of branches) pass at `d7b6946`, the RTL freeze, whose synthesized netlist is the same byte for byte as that of `c6a7bfb`. In the whole sign-off run of route-4 the bench, coverage and mutants passed again. Its `gatesim` passed every run on the synthesized netlist and failed every run on the final netlist on the testbench's check that `scan_out` reads 0, which the interface specification states for the RTL only. Commit `8e3c6f9` moved that check into an assertion in the RTL top, with the synthesized netlist unchanged byte for byte, and `signoff run --only gatesim` then passed all 24 runs on both netlists. In the whole sign-off run of route-9 the bench, coverage, mutants, `equiv` and `gatesim` (24 of 24) passed again, and `make scan-shift` passed on its final netlist. The run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -61,7 +61,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. The project's own checks are `check-plan` (utilization, the outline, keep-outs, pin sides and the north pin order, macro columns and orientation, scan chains, routing layers and feed points, on the placed database), `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each has a `-fault` target that builds a bad input and expects the check to fail.
 
-Run route-12 is the first `make signoff` from a clean checkout. It stopped in the repair stage on SPEF names (commit `f3ef828` corrects them), and its renamed copy went through the later stages and the sign-off one `make` target at a time. `make views` last ran on route-9's database, which is not signed off.
+Run route-12 was the first `make signoff` from a clean checkout, and runs route-13 and route-14 went on in the same clone from the stamps, the latter through sign-off and every project check. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 ## Layout
 
@@ -78,14 +78,12 @@ Run route-12 is the first `make signoff` from a clean checkout. It stopped in th
 
 ## Open items
 
-- Not signed off (run route-13, SIGNOFF FAIL, 24 checks passed). Every miss is in `signoff/pending` with its figure.
-- Setup at SS on two scan outputs, -2.6 and -1.2 ps (route-13). The repair stage's split put a buffer of 41.6 ps at the end of chain 11's tail, and the setup stage read the SDC written at global routing, whose port budgets count from a register 8.3 ps later than sign-off's, so it read +5.6 ps there. Commit `641302b` has the setup stage read the project's SDC after the extracted parasitics; a probe on route-13's database then gave sign-off's -2.6 ps. Run route-14 is to show it.
-- Transition: 4 pins over 150 ps at SS, worst 171.9 ps (route-13; route-12: 32). Three are inputs of split buffers placed at the far end of a long wire from a weak driver, and one is such a driver. Commit `641302b` leaves nets whose loads form one group and gives the driver of each slow net its strongest twin up to a drive of 6; run route-14 is to show it.
-- Core port skew and clock slew, missed in route-12, pass in route-13 with chains that start near the clock's mean (commit `8986345`) and clock nets split from 35 ps (commit `571c2a5`).
-- Sign-off's `rtl` check pairs registers by name and fails on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs (runs route-4, route-10, route-12 and route-13), because Yosys widens unpacked arrays and keeps one of several equal registers under its own name. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool. `equiv` (the final netlist proved equal to the synthesized one) and `gatesim` (24 of 24 runs on both netlists) stand in for it.
+- Not signed off (run route-14, SIGNOFF FAIL, 24 checks passed). Its two failed checks failed only on stale pending rows, now removed, and the one miss left is the `rtl` tool row below.
+- Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
+- Sign-off's `rtl` check pairs registers by name and fails on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs (runs route-4, route-10, route-12, route-13 and route-14), because Yosys widens unpacked arrays and keeps one of several equal registers under its own name. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool. `equiv` (the final netlist proved equal to the synthesized one) and `gatesim` (24 of 24 runs on both netlists) stand in for it.
 - Size. Synthesis gives 141,909 cells against about 50,000 planned (route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays because removing its flops changes how Yosys maps five modules. It can go with the next change to the netlist.
 - Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, so its check on an early beat 7 is that much looser. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
 - CI took 14 to 43 min on clean clones against the 20-minute aim (1,645 s for the landing of `f80e08a`). Synthesis and global placement, about 25 minutes, are most of it.
-- The hand-off views were last written for route-9, which is not signed off, and not yet for route-13. The ECO has not started, and its sign-off configuration waits for the B-step limits.
+- The hand-off views were last written for route-9, which is not signed off. VIEWSLINE The ECO has not started, and its sign-off configuration waits for the B-step limits.
