@@ -94,4 +94,28 @@ Core port skew was 23.8 ps at SS against 44.45 ps (ctl 7.3 ps against 88.9 ps), 
 
 The picture is the final database, cells coloured by unit as in the README. Global routing did not run again, so route-13's congestion map stands (``route-13-congestion.png``).
 
-NOTRUN
+Project checks and views
+------------------------
+
+After the sign-off run, ``make signoff`` ran the project's own checks on the final database and netlist, and each passed:
+
+* ``check-plan``: utilization 54.9%, the outline (core 341.658 x 244.080 um), keep-outs, pins, macros, scan chains, routing layers and feed points
+* ``check-cells``: SLVT 28.97% (48,853 of 168,657 cells), hold buffers 3.42% of cell area
+* ``scan-shift``: all 16 chains of the final netlist shifted (859 to 975 flops each)
+* ``reset-x``: no control output unknown in the 400 cycles after reset
+* ``latency``: at most 8 cycles from a job's last beat to the first window read and 10 from the last predicted row to the next centre, over 12 bench runs
+
+``make views NUM_CORES=4`` then wrote the hand-off views. The slow and fast Liberty models were written in sessions of their own, and the clock-to-output time of ``res_valid`` reads 845.7 ps in the slow model and 521.4 ps in the fast one. After that, ``make -n signoff`` in the clone found no stage to run again, so every result in it matches the committed inputs.
+
+Not run
+-------
+
+Global routing and the stages before it did not run again, so their figures are route-13's. The whole sign-off ran a second time after the stale pending rows were removed (``build/signoff/full2``, ``-j 10``, with ``--record``), and gave the same figures and the verdict that the design now stands at::
+
+    PASS  electrical   13 of 13 items passed, 1531 s
+    PASS  slack        36 of 36 items passed, 1539 s
+    OPEN  rtl          4 of 6 items passed, 1734 s
+    PASS  routing      6 of 6 items passed, 4668 s
+    SIGNOFF OPEN goral_bpr (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The ``rtl`` row is a fault of the check (``signoff/pending``), so the design is not signed off while it stands.

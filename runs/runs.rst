@@ -377,7 +377,7 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 22,379.6
    * - route-14
      - ``641302b``, ``6089e5b``
-     - repair stage, setup stage, fill, GDS and the whole sign-off with ``--record`` (SIGNOFF FAIL, 24 passed, only on stale pending rows and the ``rtl`` tool row)
+     - repair stage, setup stage, fill, GDS and the whole sign-off with ``--record`` (SIGNOFF FAIL, 24 passed, on stale pending rows; again with them removed: SIGNOFF OPEN, 26 passed, open on the ``rtl`` tool row)
      - +5.7
      - 0
      - +7.7 (FF)

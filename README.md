@@ -10,7 +10,7 @@ The picture is the final database of run route-14 (window SRAM columns in grey, 
 
 **The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added (commit `8e3c6f9`), and the synthesized netlist stayed the same byte for byte.
 
-The latest sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. The verdict was SIGNOFF FAIL with 24 checks passed, because `slack` and `electrical` failed on two pending rows of route-13 that nothing fails under any more (now removed), and `rtl` stays open on a fault of the check itself (`signoff/pending`). So the only miss left is that tool row, and the design is not signed off while it stands.
+The latest sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. That run's verdict was SIGNOFF FAIL with 24 checks passed, because `slack` and `electrical` failed on two pending rows of route-13 that nothing fails under any more. With those rows removed, a second whole run gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`, which stands in `signoff/pending` as a fault of the check itself. The design is not signed off while it stands.
 
 The history of the runs is in `runs/runs.rst`.
 
@@ -78,7 +78,7 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 
 ## Open items
 
-- Not signed off (run route-14, SIGNOFF FAIL, 24 checks passed). Its two failed checks failed only on stale pending rows, now removed, and the one miss left is the `rtl` tool row below.
+- Not signed off (run route-14, SIGNOFF OPEN, 26 checks passed). The one item left open is the `rtl` tool row below.
 - Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
 - Sign-off's `rtl` check pairs registers by name and fails on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs (runs route-4, route-10, route-12, route-13 and route-14), because Yosys widens unpacked arrays and keeps one of several equal registers under its own name. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool. `equiv` (the final netlist proved equal to the synthesized one) and `gatesim` (24 of 24 runs on both netlists) stand in for it.
 - Size. Synthesis gives 141,909 cells against about 50,000 planned (route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
@@ -86,4 +86,4 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays because removing its flops changes how Yosys maps five modules. It can go with the next change to the netlist.
 - Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, so its check on an early beat 7 is that much looser. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
 - CI took 14 to 43 min on clean clones against the 20-minute aim (1,645 s for the landing of `f80e08a`). Synthesis and global placement, about 25 minutes, are most of it.
-- The hand-off views were last written for route-9, which is not signed off. VIEWSLINE The ECO has not started, and its sign-off configuration waits for the B-step limits.
+- `make views NUM_CORES=4` wrote the hand-off views of route-14's database (GDS, LEF, both netlists, SPEF, the functional SDC, and the slow and fast Liberty models, each corner in its own session, with a clock-to-output time of `res_valid` of 845.7 ps in the slow model and 521.4 ps in the fast one). The ECO has not started, and its sign-off configuration waits for the B-step limits.
