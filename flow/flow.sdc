@@ -2,7 +2,7 @@
 source constraints/func.sdc
 
 # Release scan_en so that placement and repair also see the shift paths, which then get their hold
-# buffers. Sign-off holds it in each mode instead.
+# buffers. Sign-off holds it at 0 in func and times it in shift, where it switches.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_io -max 2500 [get_ports scan_en]
 set_input_delay {*}$core_io -min 0 [get_ports scan_en]

@@ -20,6 +20,15 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
 
+# The project's SDC, read again on the parasitics
+# The fill step loads the SDC written at global routing, whose port budgets count from the register
+# that stood at the mean clock arrival then. Read again here, each budget counts from the register
+# that sign-off measures on the extracted clock tree, so hold repair judges input paths as sign-off
+# does. A port delay read again replaces the earlier one of its port and clock.
+set ::clock_tree_built 1
+source $::env(GORAL_SDC)
+set_propagated_clock [all_clocks]
+
 proc report_repair_state {label} {
     puts "route_repair: $label"
     report_worst_slack -max -digits 1

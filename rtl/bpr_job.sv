@@ -116,6 +116,8 @@ module bpr_job
   logic [1:0] source_taken;
   logic       source_present;
 
+  // A window_tag that neither buffer holds waits for the other buffer to fill,
+  // since its set may still be on its way.
   assign window_present = current_valid ? current_match || win_full[!current] : win_full != 2'd0;
   assign source_present = src_full[source_next] && !source_taken[source_next];
   assign handover_allowed = seq_free && window_present && source_present;
@@ -347,9 +349,13 @@ module bpr_job
     assign in_check[s] = word;
   end
 
-  // Hand-over: the window and source buffers move at the transfer of beat 7
+  // Hand-over: the window and source buffers move at the transfer of beat 7.
+  // A job moves only to an other buffer that holds its window_tag. Any other
+  // mismatch gets WINDOW_TAG on the current buffer, so that a stray tag never
+  // releases a set that later jobs still need.
   logic        handover;
   logic        handover_late;
+  logic        other_holds;
   logic        switch_window;
   logic        new_current;
   logic [15:0] new_window_tag;
@@ -359,7 +365,8 @@ module bpr_job
   logic        in_source_error;
 
   assign handover = at[7];
-  assign switch_window = current_valid && !current_match;
+  assign other_holds = win_full[!current] && (current ? win_tag_0 : win_tag_1) == in_window_tag;
+  assign switch_window = current_valid && !current_match && other_holds;
   assign new_current = current_valid ? current ^ switch_window : !win_full[0];
   assign new_window_tag = new_current ? win_tag_1 : win_tag_0;
   assign win_release = {2{handover && switch_window}} & (current ? 2'b10 : 2'b01);

@@ -1,0 +1,11 @@
+# Synthesis: the flow's own script, with every flip-flop named after the register bit it holds
+# The flow maps flops without a hook before dfflibmap, so the mapping is wrapped here. Splitting the
+# nets first gives each flop a one-bit wire, and renaming by that wire keeps the RTL's register names
+# (sign-off's rtl check pairs registers by name).
+proc dfflibmap {args} {
+  splitnets
+  renames -wire t:*DFF*
+  yosys dfflibmap {*}$args
+}
+
+source $::env(SCRIPTS_DIR)/synth.tcl
