@@ -1049,7 +1049,8 @@ package bpr_model_pkg;
       end
     endfunction
 
-    // Job port
+    // Job port. A window_tag that neither buffer holds makes beat 7 wait until
+    // the other buffer is full, because its set may still be on its way.
     function bit window_present();
       if (current_window < 0)
         return window_state[0] == FULL || window_state[1] == FULL;
@@ -1116,7 +1117,9 @@ package bpr_model_pkg;
         bank_busy[job.bank]++;
       end
 
-      // Hand-over at beat 7
+      // Hand-over at beat 7. A job moves to the other buffer only when that
+      // buffer is full with its window_tag. On any other mismatch it stays on
+      // the current buffer and gets WINDOW_TAG, and nothing is released.
       if (job_beat == 7) begin
         bpr_expected item;
         bit window_match;
@@ -1124,7 +1127,8 @@ package bpr_model_pkg;
         if (current_window < 0) begin
           current_window = window_state[0] == FULL ? 0 : 1;
           window_swaps++;
-        end else if (window_tag[current_window] != job.window_tag) begin
+        end else if (window_tag[current_window] != job.window_tag && window_state[1 - current_window] == FULL
+                     && window_tag[1 - current_window] == job.window_tag) begin
           window_state[current_window] = EMPTY;
           window_tag[current_window] = -1;
           current_window = 1 - current_window;

@@ -255,6 +255,7 @@ module goral_bpr_tb;
   int result_transfers;
   int beat7_window_waits;
   int beat7_source_waits;
+  int beat7_stalls;
   longint last_beat1_cycle;
   int same_edge_writes;
   longint last_progress;
@@ -366,6 +367,8 @@ module goral_bpr_tb;
           fail($sformatf("job_ready still 0 for beat 7 of tag %0d although nothing else is in flight", port.job.tag));
       end else
         beat7_wait = 0;
+      if (port.job_beat == 7 && job_valid && !job_ready)
+        beat7_stalls++;
 
       // Result port rules
       if (res_valid && port.expected.size() == 0)
@@ -1611,7 +1614,8 @@ module goral_bpr_tb;
     traffic.queue_job_with_source(job, 0);
     traffic.standard_job(window, 16, 16, 0, 0, 4, job);
 
-    // WINDOW_TAG: a tag that no window set carries still swaps to the next set
+    // WINDOW_TAG: a tag that no window set carries waits for the next set and
+    // then stays on the current one, which the next job leaves
     next = traffic.new_window();
     traffic.queue_window(next);
     traffic.standard_job(next, 8, 8, 0, 0, 5, job, 0);
@@ -1634,6 +1638,128 @@ module goral_bpr_tb;
     traffic.standard_job(next, 8, 24, 0, 0, 1, job);
     wait_results(traffic.jobs_sent);
     require(port.error_results >= 7, "the error run produced fewer error results than it sent");
+    check_counters();
+
+    // Stray window_tag at the hand-over, each sequence from a core reset
+    stray_tag_both_full("stray tag, both sets in", KIND_JOB, STATUS_WINDOW_TAG);
+    stray_tag_both_full("stray tag with FORMAT", 'h4B, STATUS_FORMAT);
+    stray_tag_other_empty();
+  endtask
+
+  // Directed sequences wait with a watchdog of their own, so that a hang
+  // names the sequence instead of running into the run's cycle limit
+  task automatic wait_sequence(string name, int handovers, bit results = 1, int limit = 8000);
+    longint start;
+    start = cycle;
+    while (port.handovers < handovers || results && port.expected.size() > 0) begin
+      @(negedge clk_core);
+      if (cycle - start > longint'(limit))
+        fail($sformatf("watchdog: %s: %0d of %0d descriptors handed over and %0d results outstanding after %0d cycles",
+                       name, port.handovers, handovers, port.expected.size(), limit));
+    end
+  endtask
+
+  function automatic void require_statuses(string name, int counted [7], int ok, int code);
+    for (int status = 0; status < 7; status++) begin
+      int added;
+      added = status == STATUS_OK ? ok : status == code ? 1 : 0;
+      require(port.status_count[status] == counted[status] + added,
+              $sformatf("%s: %0d results of status %0d, expected %0d", name, port.status_count[status] - counted[status],
+                        status, added));
+    end
+  endfunction
+
+  // Sets A and B fill both window buffers before J2, whose window_tag no set
+  // carries. J2 is handed over at once, gets its status on buffer 0 and
+  // releases nothing, so J3 still reads A from buffer 0 and J4 moves to B.
+  task automatic stray_tag_both_full(string name, int kind, int code);
+    bpr_window_set set_a;
+    bpr_window_set set_b;
+    bpr_source_block source;
+    bpr_descriptor job;
+    int counted [7];
+    int base;
+
+    core_reset(4);
+    counted = port.status_count;
+    base = port.handovers;
+    set_a = traffic.new_window();
+    traffic.queue_window(set_a);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 0, job);
+    set_b = traffic.new_window();
+    traffic.queue_window(set_b);
+    source = traffic.new_source();
+    traffic.queue_source(source);
+    wait_sequence(name, base + 1);
+    while (traffic.fill_queue.size() != 0)
+      @(negedge clk_core);
+
+    // B and S2 are full three cycles after their last payload beat
+    wait_core(4);
+
+    // J2 with both buffers full and the unit idle
+    traffic.standard_job(set_b, 8, 8, 0, 0, 1, job, 0);
+    job.kind = kind;
+    job.window_tag = 'h7777;
+    job.source_tag = source.tag;
+    traffic.queue_job(job);
+    beat7_stalls = 0;
+    wait_sequence(name, base + 2);
+    require(beat7_stalls == 0, $sformatf("%s: beat 7 of J2 waited %0d cycles with both window buffers full", name, beat7_stalls));
+    require(port.current_window == 0 && port.window_state[0] == FULL && port.window_state[1] == FULL,
+            $sformatf("%s: the model moved a window buffer at J2", name));
+
+    // J3 on A and J4 on B
+    traffic.standard_job(set_a, 8, 8, 0, 0, 2, job);
+    traffic.standard_job(set_b, 8, 8, 0, 0, 3, job);
+    wait_sequence(name, base + 4);
+    require_statuses(name, counted, 3, code);
+    check_counters();
+  endtask
+
+  // J2's window_tag is carried by no set, and window buffer 1 is still empty
+  // when it comes. Beat 7 waits for set C, which is on its way for J5, then
+  // J2 gets WINDOW_TAG on buffer 0. J3 reads A from buffer 0, and J5 moves to C.
+  task automatic stray_tag_other_empty();
+    string name;
+    bpr_window_set set_a;
+    bpr_window_set set_c;
+    bpr_source_block source;
+    bpr_descriptor job;
+    int counted [7];
+    int base;
+
+    name = "stray tag, buffer 1 empty";
+    core_reset(4);
+    counted = port.status_count;
+    base = port.handovers;
+    set_a = traffic.new_window();
+    traffic.queue_window(set_a);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 4, job);
+    source = traffic.new_source();
+    traffic.queue_source(source);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 5, job, 0);
+    job.window_tag = 'h7777;
+    job.source_tag = source.tag;
+    traffic.queue_job(job);
+    wait_sequence(name, base + 1, 0);
+    while (port.job_beat != 7)
+      @(negedge clk_core);
+    beat7_window_waits = 0;
+    wait_core(300);
+    require(port.handovers == base + 1 && beat7_window_waits > 250,
+            $sformatf("%s: beat 7 of J2 did not wait for window buffer 1 to fill", name));
+
+    // J3 on A, then set C and J5
+    traffic.standard_job(set_a, 8, 8, 0, 0, 6, job);
+    set_c = traffic.new_window();
+    traffic.queue_window(set_c);
+    traffic.standard_job(set_c, 8, 8, 0, 0, 0, job);
+    wait_sequence(name, base + 2, 0, 3000);
+    require(port.current_window == 0 && port.window_state[1] == FULL,
+            $sformatf("%s: the model moved a window buffer at J2", name));
+    wait_sequence(name, base + 4);
+    require_statuses(name, counted, 3, STATUS_WINDOW_TAG);
     check_counters();
   endtask
 
@@ -1676,11 +1802,14 @@ module goral_bpr_tb;
         sent++;
         if (fault < 0)
           continue;
+        // A stray window_tag goes only on the first of several jobs of a set.
+        // Alone, it would leave a set that no job names, and its buffer would
+        // never be released for the next set.
         case (fault)
           0: job.kind = stimulus_random.range(0, 255) & 'hBF;
           1: job.width = rejected[stimulus_random.range(0, 4)];
           2: job.source_tag = job.source_tag ^ 'h4000;
-          3: if (member == 0)
+          3: if (member == 0 && group > 1)
                job.window_tag = job.window_tag ^ 'h2000;
           4: job.bank = 7;
           default: ;
@@ -1879,6 +2008,7 @@ module goral_bpr_tb;
     result_transfers = 0;
     beat7_window_waits = 0;
     beat7_source_waits = 0;
+    beat7_stalls = 0;
     last_beat1_cycle = -1;
     same_edge_writes = 0;
     last_progress = 0;
