@@ -1,7 +1,7 @@
 goral-bpr design review
 =======================
 
-The plan was reviewed before any design work. The reviewers had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then changed as listed below, and the specification describes the changed design. Findings R11 and R12 come from a second reading of the changed plan. A later change to the architecture gets the same review.
+The plan was reviewed before any design work. The reviewers had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then changed as listed below, and the specification describes the changed design. Findings R11 to R15 come from a second reading of the changed plan. A later change to the architecture gets the same review.
 
 The bench runs named in the last column pass at the RTL freeze (commit ``d7b6946``) and again in the whole sign-off runs of runs route-12 and route-14, and the placement runs are recorded under ``runs/``. Those sign-off runs also cover R8 and R9. In route-14 the static drop at SS with the feed points was 1.09% on VDD and 1.81% on VSS, and the mean insertion delays at SS were 692.6 ps for ``core`` and 684.8 ps for ``ctl``. The hold buffers on crossing paths were not counted separately in those runs.
 
@@ -33,7 +33,7 @@ The bench runs named in the last column pass at the RTL freeze (commit ``d7b6946
      - Per-field table against queued jobs. At a field switch a queued job of the next channel was scaled with the old table and started with the new one, so mvCol (40, -12) came out as (20, -6) where (80, -24) was due. A register reset reached a queued job the same way.
      - high
      - Eight table banks. The descriptor's beat 1 names its bank, which is copied into the job context at that beat. ``BANK_BUSY`` counts the jobs in flight per bank. ``rst_ctl_n`` clears the bank valid bits, and a job naming an invalid bank gets status ``BANK``.
-     - Bench runs tables (a write during a queued job's beats and one between its intake and its start), resets (a register reset with one job running and one queued) and registers
+     - Bench runs banks (a write during a queued job's beats and one between its intake and its start), resets (a register reset with one job running and one queued) and registers
    * - R5
      - Fill framing and a core reset alone. Bare fill beats left the order of window sets and source blocks to the descriptors, which ended in deadlock or a 1,024-cycle wait. A core reset at beat 500 of a window set shifted all later words by 502 beats without an error, and a reset in the middle of a descriptor took beat 3 as beat 0.
      - high
@@ -42,7 +42,7 @@ The bench runs named in the last column pass at the RTL freeze (commit ``d7b6946
    * - R6
      - Evaluations the datapath cannot compute. A 32 x 32 centre at column 30 fits, but its (+1/2, 0) neighbour needs column 65. A merge candidate whose reference is outside the window set has no window. A 16 x 4 block never completes an 8 x 8 tile and hangs the loop.
      - high
-     - An availability check before each step, a map from reference index to window field in the descriptor, and accepted shapes with both sides in {8, 16, 24, 32}. Any other shape gets an error result at once.
+     - An availability check before each step, a map from reference index to window field in the descriptor, and accepted shapes with both sides in {8, 16, 24, 32}. Any other shape gets an error result after its hand-over, without evaluation.
      - Bench runs shapes (integer positions 3, 4, 28 and 29 on each side, and each rejected shape) and errors (a reference outside the window)
    * - R7
      - Cost-engine size and the row-width rule. A cost engine that meets the 11-cycle loop holds 64 accumulators and sums them at once, about 7,400 cells against 5,500. The nearest-to-50,000 rule could then pick a row width of 6 or 7, which splits 8 x 8 tiles across stripes and needs two source reads in one cycle.
@@ -67,10 +67,25 @@ The bench runs named in the last column pass at the RTL freeze (commit ``d7b6946
    * - R11
      - A rejected job never released its window set and source block, so the fill port hung. A register reset clears job J1's bank, J1 gets an error and never runs, the window fill for J2 into buffer 0 waits for a swap that never comes, and source block S3 cannot enter buffer 1.
      - high
-     - Every descriptor, rejected or not, passes through the in-order hand-over, swaps and releases its buffers like a normal job, and then returns its error result.
+     - Every descriptor, rejected or not, passes through the in-order hand-over and returns its error result. It moves to the other window buffer by the same rule as a good job, which releases the old one, and it releases its source buffer once its result has been transferred.
      - Bench run errors, with a rejected job between good ones
    * - R12
      - The skew between the ``clk_core`` and ``clk_ctl`` ports was neither limited nor counted in the crossing timing. If ``clk_ctl`` arrives 40 ps late, a core to ``ctl`` path with 2 ps of hold slack becomes a 38 ps violation that block sign-off cannot see.
      - high
      - The integration notes set a maximum skew of 20 ps between the two clock ports. The 20 ps is added to the setup and hold uncertainty of crossing paths in both directions at every corner, and the top must balance the two clocks to it and check it.
      - The inter-clock uncertainty in the constraints, checked by the sign-off run in every mode and corner
+   * - R13
+     - A bank rewrite raced a descriptor's bank copy. ``BANK_BUSY`` counts a descriptor only from its copy, so software that waited for a count of 0 and then wrote the four entries of a valid bank could meet a descriptor of the old field whose beat 1 fell between two of those writes. That descriptor copied a mix of old and new entries with the valid bit set, and its candidates were scaled wrongly under status ``OK``.
+     - high
+     - Software clears the bank's ``BANK_VALID`` bit before its first entry write and sets it after the last, and rewrites a bank only after the results of every descriptor that names it with the old entries have been transferred (interface specification, section Registers). A descriptor that races the rewrite then gets status ``BANK``.
+     - A duty of software, with no test of the race itself. Bench runs banks and errors check that a descriptor copying a bank that is not valid gets ``BANK``.
+   * - R14
+     - Row width. The row-width rule could choose a width of 4, but the cost engine takes a whole 8-sample tile row a cycle and has no form at width 4.
+     - medium
+     - The design is built at a row width of 8, because the cost engine has no width-4 form (specification, section Row width).
+     - Placement run place-1 (its synthesis at a width of 8 gives the count per unit), and bench run workload, which prints the width
+   * - R15
+     - A core reset cut a result at one end only. Results are framed only by counting beats, and a core reset drops a result in flight, a beat transferred at edge ``A`` included. A result receiver that was not reset with ``rst_core_n`` then took the next result's beat 0 as the missing beat 1 and misread every later result. An AXI4-Lite master that was not reset with ``rst_ctl_n`` waited in the same way for a response that never came.
+     - high
+     - ``rst_core_n`` also resets the neighbour's result receiver, and ``rst_ctl_n`` the AXI4-Lite master, so an item, result or transaction cut by a reset, a transfer at edge ``A`` included, is dropped at both ends (interface specification and integration notes, section Resets).
+     - Bench run resets (a core reset between the two beats of a result, with the bench's result receiver reset along with the block). A result beat transferred at edge ``A`` and an AXI4-Lite transaction cut by a register reset have no test.

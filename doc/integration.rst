@@ -31,7 +31,7 @@ Inside the block both trees start from one tap at the die centre, with matched i
 Resets
 ------
 
-``rst_core_n`` and ``rst_ctl_n`` are active low and synchronous. The top synchronizes each to its own clock. ``rst_core_n`` is shared with the neighbour's sending side, so both ends of the fill and job ports restart together. Either reset may be asserted alone, and what each does is given in the interface specification, section Resets.
+``rst_core_n`` and ``rst_ctl_n`` are active low and synchronous. The top synchronizes each to its own clock. ``rst_core_n`` is shared with the neighbour's sending side, so both ends of the fill and job ports restart together. ``rst_core_n`` also resets the neighbour's result receiver, and ``rst_ctl_n`` the AXI4-Lite master, so an item, result or transaction cut by a reset is dropped at both ends, including a transfer at the first edge at which the reset is sampled low. Either reset may be asserted alone, and what each does is given in the interface specification, section Resets.
 
 Port budgets
 ------------
@@ -53,27 +53,34 @@ The block has full scan with 16 chains, stitched by clock leaf after the clock t
 Hand-off views
 --------------
 
-``make views`` writes these views for each revision:
+``make views`` writes these views of a routed database:
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``goral_bpr.gds``
      - Layout of the routed block
    * - LEF
-     - Outline, pins and obstructions
-   * - Liberty
-     - Timing model, one per sign-off corner (SS and FF)
+     - ``goral_bpr.lef``
+     - Abstract with the outline and pins, and every layer that the block uses obstructed apart from the pins
    * - netlist
-     - Verilog of the routed block, with scan
+     - ``goral_bpr.v``, ``goral_bpr_pg.v``
+     - Verilog of the routed block, with scan. The plain netlist leaves out the taps, fillers and decaps, and the supply-aware one keeps every cell with its supply pins.
    * - SPEF
+     - ``goral_bpr.spef``
      - Extracted parasitics of the routed block
    * - SDC
-     - The block's constraints by mode (``func`` and ``shift``)
+     - ``goral_bpr_func.sdc``, ``goral_bpr_shift.sdc``
+     - The block's constraints in functional and in scan shift mode
+   * - Liberty
+     - ``goral_bpr_slow.lib``, ``goral_bpr_fast.lib``
+     - Timing models at the slow (SS) and fast (FF) sign-off corners
 
-None of the views has been built yet.
+``make views`` wrote all of these views except the shift SDC for run route-14's database (commit ``1b9d5fd``). No routed database has yet been built with the shift SDC.
 
 B-stepping revision
 -------------------

@@ -128,11 +128,11 @@ A source block holds 32 x 32 luma samples of the block to be coded. Payload beat
 Buffers
 ~~~~~~~
 
-There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty, and ``fill_ready`` is 0 until then, so the sender waits until the buffer is released. The buffer is then filling, and it becomes full with its tag three cycles after its last payload beat is accepted, once the last word is written. The other payload beats are accepted at one beat a cycle.
+There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty. ``fill_ready`` is 0 until then, and 1 from the edge that empties the buffer. The buffer is then filling. Once the last word is written, a window buffer becomes full with its tag three cycles after its last payload beat is accepted, and a source buffer two cycles after, so a hand-over that needs the item can come from the fifth or the fourth edge after that beat. The other payload beats are accepted at one beat a cycle.
 
-A window buffer is released when a later job moves to the other window buffer (see the job hand-over below). A source buffer is released when the result of the job that used it has been transferred.
+A window buffer is emptied at the edge after the hand-over of a later job that moves to the other window buffer (see the job hand-over below). A source buffer is emptied at the edge after the transfer of the last beat of the result of the job that used it.
 
-The sender is expected to alternate buffers, 0 first, for each kind of item, and to send window sets and source blocks in the order that the jobs use them.
+The sender is expected to alternate buffers, 0 first, for each kind of item, and to send window sets and source blocks in the order that the jobs use them. A window set's tag must differ from that of the set before it, and every window set must be named by a descriptor. A window buffer is emptied only when a job moves away from it, so a set that no descriptor names is never released, and the fill port then waits for its buffer.
 
 Job port
 --------
@@ -296,11 +296,13 @@ Job flow control and hand-over
 
 goral-bpr holds one running job and takes in the next descriptor beside it. Beats 0 to 6 are accepted as they come, once the previous descriptor's last beat has been accepted. ``job_ready`` is 0 for beat 7 until all of the following hold, and beat 7 is then accepted as soon as it is offered:
 
-- the previous job no longer needs the interpolators, so that this job's first window read can follow within 9 cycles
-- the window set that the job needs is present: either the current window buffer holds a set with ``window_tag``, or the other window buffer is full (with any tag)
+- the previous job no longer needs the interpolators (it has issued its last window read, at the latest when its result is first offered), so that this job's first window read can follow within 9 cycles
+- the current window buffer holds ``window_tag``, or the other window buffer is full (with any tag), or, with no current buffer after a core reset, either window buffer is full
 - the next source buffer in turn (buffer 0 after reset, then alternating) is full with a block that no earlier job has taken (a taken buffer stays full until it is released after its job's result, and must then be filled again)
 
-The transfer of beat 7 is the hand-over. If the current window buffer does not hold ``window_tag``, the job moves to the other buffer, the previously current buffer is released at that edge, and the other buffer becomes current. A job after a core reset has no current buffer, and takes the full buffer, buffer 0 if both are full. The job takes the next source buffer in turn.
+While the other window buffer is not yet full, a descriptor whose set neither buffer holds therefore waits until the other buffer is full, because the fill and job ports have no ordering and its set may still be on its way.
+
+The transfer of beat 7 is the hand-over. A job whose ``window_tag`` the current window buffer holds stays on it. Otherwise, if the other window buffer is full and holds ``window_tag``, the job moves to it, which releases the previously current buffer, and the other buffer becomes current. Otherwise no window buffer moves or is released, and the result has status ``WINDOW_TAG``. The first job after a core reset has no current buffer, and takes the full buffer, buffer 0 if both are full. The job takes the next source buffer in turn.
 
 Every descriptor passes through the hand-over, including one that will get an error result, so that one bad descriptor costs only its own result.
 
@@ -332,7 +334,7 @@ Result beat 0
      - 0 merge, 1 uni-L0, 2 uni-L1, 3 bi
    * - ``[36:34]``
      - ``merge_index``
-     - Merge index of the chosen candidate, for mode 0
+     - Merge index of the chosen candidate for mode 0, otherwise 0
    * - ``[39:37]``, ``[42:40]``
      - ``ref_l0``, ``ref_l1``
      - Reference indices of the chosen prediction
@@ -405,7 +407,7 @@ Where several apply, the lowest code is given.
 Registers
 ---------
 
-The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addresses of 32-bit words, and the two low bits are ignored. A write needs both the address and the data: ``s_axil_awready`` and ``s_axil_wready`` are asserted together, in the cycle after both valids are seen, and the write takes effect at that edge. ``s_axil_wstrb`` is ignored, so every write is a whole word. One write and one read may be outstanding at a time, each answered with ``OKAY`` (0). Read data is taken at the edge after the read address is transferred, so a write that takes effect at that same edge is not seen by the read. A read of an address not listed returns 0, and a write to it has no effect.
+The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addresses of 32-bit words, and the two low bits are ignored. A write needs both the address and the data: ``s_axil_awready`` and ``s_axil_wready`` are asserted together, in the cycle after both valids are seen, and the write takes effect at that edge. ``s_axil_wstrb`` is ignored, so every write is a whole word. One write and one read may be outstanding at a time, each answered with ``OKAY`` (0). ``s_axil_arready`` is 1 while no read is outstanding. Read data is taken at the edge after the read address is transferred, so a write that takes effect at that same edge is not seen by the read. ``s_axil_bvalid`` rises at the edge at which the write takes effect, and ``s_axil_rvalid`` at the edge that takes the read data. A read of an address not listed returns 0, and a write to it has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -451,11 +453,11 @@ The registers are reached over AXI4-Lite on ``clk_ctl``. Addresses are byte addr
      - 0
      - Scaling entry ``e`` (0 to 3) of bank ``b`` (0 to 7): ``tx`` at ``[15:0]``, ``tb`` at ``[23:16]``, both signed
 
-Every descriptor, including one that gets an error result, is in flight for its bank from its bank copy until the transfer of the last beat of its result. The counters change one cycle after the transfer that moves them, because the ports are registered.
+Every descriptor, including one that gets an error result, is in flight for its bank from its bank copy until the transfer of the last beat of its result. The counters change one cycle after the transfer that moves them: beat 1 of a descriptor raises ``BANK_BUSY``, and beat 1 of a result lowers it and counts the result in ``JOBS_DONE`` (and in ``JOB_ERRORS`` for a status other than ``OK``).
 
-Software writes a bank while it is idle (its ``BANK_BUSY`` count is 0) or while it is not valid. The order between a table write and a descriptor's beat 1 is free: the job copies the four entries and the valid bit as they stand in the registers at the first ``clk_core`` edge after the one that transfers beat 1 (the port is registered). A write that updates the register at that copy edge or later never reaches the job, and one that updates it at an earlier edge does.
+Software clears a bank's ``BANK_VALID`` bit before its first entry write and sets it after the last, and rewrites a bank only after the results of every descriptor that names it with the old entries have been transferred. A descriptor that copies the bank while its bit is clear gets status ``BANK``. The order between a table write and a descriptor's beat 1 is free: the job copies the four entries and the valid bit as they stand in the registers at the first ``clk_core`` edge after the one that transfers beat 1 (the port is registered). A write that updates the register at that copy edge or later never reaches the job, and one that updates it at an earlier edge does.
 
-For a reference of distance ``td`` (clipped to -128 to 127) scaled to a target distance ``tb`` (also clipped), software writes ``tx = (16384 + (|td| >> 1)) / td`` (integer division truncating toward zero) and ``tb``. An entry with ``td = tb`` leaves a vector unchanged.
+For a reference of distance ``td`` (clipped to -128 to 127) scaled to a target distance ``tb`` (also clipped), software writes ``tx = (16384 + (|td| >> 1)) / td`` (integer division truncating toward zero) and ``tb``. Where H.265 takes a vector unscaled (equal distances, or a long-term reference), software writes ``tx = 16384`` and ``tb = 1``, which gives ``f = 256`` and leaves every vector unchanged.
 
 Function
 --------
@@ -527,20 +529,20 @@ With an 8-sample row per cycle, an evaluation takes ``W / 8`` stripes of ``H`` r
 Resets
 ------
 
-Each reset is synchronous and active low. Let edge ``A`` be the first rising edge of the reset's clock at which the reset input is sampled 0, and edge ``B`` the first later edge at which it is sampled 1.
+Each reset is synchronous and active low. Let edge ``A`` be the first rising edge of the reset's clock at which the reset input is sampled 0, and edge ``B`` the first later edge at which it is sampled 1. ``rst_core_n`` also resets the neighbour's result receiver, and ``rst_ctl_n`` the AXI4-Lite master, so an item, result or transaction cut by a reset, a transfer at edge ``A`` included, is dropped at both ends.
 
 Core reset
 ~~~~~~~~~~
 
 - ``fill_ready``, ``job_ready`` and ``res_valid`` are 0 after edge ``A``, and stay 0 until edge ``B + 2``. From the cycle after edge ``B + 2``, ``fill_ready`` and ``job_ready`` are 1 (nothing is held), so a transfer can take place at edge ``B + 3``.
 - Fill items, descriptors and results in flight are dropped. Both window buffers and both source buffers are empty, there is no current window buffer, and the next source buffer is 0. Each port expects a header next.
-- ``BANK_BUSY``, ``JOBS_DONE``, ``JOB_ERRORS`` and ``FILL_ERRORS`` read 0 from edge ``B + 2`` on. ``BANK_VALID`` and the table keep their values.
+- ``BANK_BUSY``, ``JOBS_DONE``, ``JOB_ERRORS`` and ``FILL_ERRORS`` read 0 from edge ``B + 2`` on, and any value from edge ``A`` until then. ``BANK_VALID`` and the table keep their values.
 - A core reset alone leaves the AXI4-Lite port working.
 
 Register reset
 ~~~~~~~~~~~~~~
 
 - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 after edge ``A`` and stay 0 until edge ``B + 2``, counted in ``clk_ctl`` edges. A transfer can take place at edge ``B + 3``. A write or read in progress is dropped without a response.
-- ``BANK_VALID`` and the table read 0.
+- ``BANK_VALID`` and the table are cleared at ``clk_ctl`` edge ``A + 1``, and a bank copy at that edge or earlier takes them as they stand.
 - Jobs that have copied their bank complete with the entries they copied. A descriptor that copies its bank while ``BANK_VALID`` is 0 for that bank gets status ``BANK``.
 - A register reset alone leaves the fill, job and result ports working.
