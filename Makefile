@@ -213,8 +213,8 @@ $(RESULTS)/6_final.odb: $(finish_RESULT) ;
 # Each Liberty corner is written in a session of its own, after the SPEF that it reads.
 views_RESULT = $(VIEWS)/goral_bpr_fast.lib
 views_FLOW = final
-views_INPUTS = $(RESULTS)/6_final.odb $(finish_RESULT) constraints/func.sdc scripts/views.tcl \
-	scripts/timing_model.tcl
+views_INPUTS = $(RESULTS)/6_final.odb $(finish_RESULT) constraints/func.sdc constraints/shift.sdc \
+	scripts/views.tcl scripts/timing_model.tcl
 
 views: $(views_RESULT)
 
@@ -222,7 +222,10 @@ $(views_RESULT): $(STAMPS)/views.sha256
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(finish_RESULT) $(VIEWS)/goral_bpr.gds
-	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) \
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=func \
+		VIEWS_LIBERTY="$$(sed -n 's/^SLOW_LIB_FILES: //p' $(STAMPS)/variables)" \
+		openroad -threads $(NUM_CORES) -exit -no_splash scripts/views.tcl
+	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_MODE=shift \
 		VIEWS_LIBERTY="$$(sed -n 's/^SLOW_LIB_FILES: //p' $(STAMPS)/variables)" \
 		openroad -threads $(NUM_CORES) -exit -no_splash scripts/views.tcl
 	VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS) VIEWS_CORNER=slow \
@@ -232,7 +235,7 @@ $(views_RESULT): $(STAMPS)/views.sha256
 		VIEWS_LIBERTY="$$(sed -n 's/^FAST_LIB_FILES: //p' $(STAMPS)/variables)" \
 		openroad -threads $(NUM_CORES) -exit -no_splash scripts/timing_model.tcl
 	cd $(VIEWS) && ls -l goral_bpr.gds goral_bpr.lef goral_bpr.v goral_bpr_pg.v goral_bpr.spef \
-		goral_bpr_func.sdc goral_bpr_slow.lib goral_bpr_fast.lib
+		goral_bpr_func.sdc goral_bpr_shift.sdc goral_bpr_slow.lib goral_bpr_fast.lib
 	$(RECORD)
 
 # Existing results, stage by stage up to the first one missing, taken as built from the current inputs

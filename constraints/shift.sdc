@@ -3,9 +3,6 @@ set core_period 5000
 set ctl_period 5000
 source constraints/common.sdc
 
-# Every scan flop takes its scan input while shifting.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
 set core_io [at_mean_arrival core]
@@ -26,6 +23,12 @@ set core_outputs [get_ports {fill_ready job_ready res_valid res_data[*]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$core_io -max 2500 $core_outputs
 set_output_delay {*}$core_io -min 0 $core_outputs
+
+# scan_en is left free, because it switches between the shift and capture cycles, which both run at
+# this period. Its paths to every SE pin and clock gate are timed as single-cycle paths against core,
+# including those to ctl flops, since the two clocks share their edges in this mode.
+set_input_delay {*}$core_io -max 2500 [get_ports scan_en]
+set_input_delay {*}$core_io -min 0 [get_ports scan_en]
 
 # ctl ports
 set ctl_inputs [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]

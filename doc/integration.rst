@@ -48,7 +48,7 @@ Static IR drop is judged at SS (0.63 V), and the whole 2% per rail is spent insi
 Scan
 ----
 
-The block has full scan with 16 chains, stitched by clock leaf after the clock tree. Chains 0 to 14 are on ``clk_core`` and chain 15 holds the ``clk_ctl`` flops alone, so no chain crosses a clock domain. ``scan_en`` is also the test enable of all clock gates and must be held at 0 in functional operation. In ``shift`` both clocks run at 5.0 ns (200 MHz) with aligned edges.
+The block has full scan with 16 chains, stitched by clock leaf after the clock tree. Chains 0 to 14 are on ``clk_core`` and chain 15 holds the ``clk_ctl`` flops alone, so no chain crosses a clock domain. ``scan_en`` is also the test enable of all clock gates and must be held at 0 in functional operation. In ``shift`` both clocks run at 5.0 ns (200 MHz) with aligned edges. ``scan_en`` switches only between the shift and capture cycles, so the capture cycle must also run at the 5.0 ns shift period. It is timed in ``shift`` with 2,500 ps of input delay against ``clk_core``, which the shift SDC of the hand-off views carries. The Liberty views are written with the functional SDC, in which ``scan_en`` is held at 0, so the top times ``scan_en`` with the shift SDC, the netlist and the SPEF.
 
 Hand-off views
 --------------

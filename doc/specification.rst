@@ -115,7 +115,7 @@ Schedule and cycle budget
 
 An evaluation step carries up to one position of each list. Both interpolators stream the block in lockstep, stripe by stripe (``ROW_W`` columns by the block height), so that one source read a cycle serves both cost engines and a bi pair arrives aligned. A stripe costs its height in rows, or its height plus 7 when either list of the step has a fractional vertical phase, because the vertical filter needs three rows above and four below.
 
-The order of a job is given in the interface specification, section Evaluation order. In short we cost the scaled temporal candidate first, then the other merge candidates, the integer centre of each list, the 8 half-sample neighbours, a loop decision, the 4 quarter-sample neighbours in a cross around the best half position, a second loop decision, the bi pair of the two best positions and the final decision. A repeated merge candidate is costed once. Before each step the sequencer checks that the support of each position (block plus filter taps) lies inside the window field that its reference maps to, and a position that fails is marked unavailable and not read. Shapes with a side outside {8, 16, 24, 32} are answered at once with an error result.
+The order of a job is given in the interface specification, section Evaluation order. In short we cost the scaled temporal candidate first, then the other merge candidates, the integer centre of each list, the 8 half-sample neighbours, a loop decision, the 4 quarter-sample neighbours in a cross around the best half position, a second loop decision, the bi pair of the two best positions and the final decision. A repeated merge candidate is costed once. Before each step the sequencer checks that the support of each position (block plus filter taps) lies inside the window field that its reference maps to, and a position that fails is marked unavailable and not read. Shapes with a side outside {8, 16, 24, 32} get an error result after their hand-over, without evaluation.
 
 The cycles of a 32 x 32 job at ``ROW_W`` = 8 are:
 
@@ -288,7 +288,7 @@ The chains are stitched twice. After global placement they are stitched by locat
 Port budgets
 ------------
 
-Every port is registered at the edge, so each budgeted path runs between a pin and one register. The requirements budget the data ports and the AXI4-Lite port, and we derive the others from the same neighbours.
+Every data port is registered at the edge, so each of its budgeted paths runs between a pin and one register. The requirements budget the data ports and the AXI4-Lite port, and we derive the others from the same neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,7 @@ Every port is registered at the edge, so each budgeted path runs between a pin a
      - ctl
      - 890 ps in
      - from the top's ``ctl`` synchronizer, like the AXI4-Lite inputs
-   * - ``scan_en``, ``scan_in[14:0]``
+   * - ``scan_in[14:0]``
      - func
      - core
      - 355 ps in
@@ -354,7 +354,7 @@ Every port is registered at the edge, so each budgeted path runs between a pin a
      - 2,500 ps in and out
      - half the 5.0 ns shift period
 
-Within each mode ``scan_en`` is a constant (0 in ``func``, 1 in ``shift``), so the block's timing holds it by case analysis and does not time it. Its 355 ps is what the top must meet when it drives the pin.
+``scan_en`` is timed in ``shift`` alone, where it switches between the shift and capture cycles. Both clocks run at the 5.0 ns shift period in the capture cycle too, so its paths to the scan flops and clock gates, those of chain 15 included, are single-cycle paths with 2,500 ps of input delay against core. In ``func`` it is held at 0 and not timed. The layout flow times it tighter, with the same 2,500 ps against core over five core cycles (4,445 ps), which leaves the path 1,945 ps instead of 2,500 ps.
 
 Each input other than the clocks is driven by a ``BUFx4_ASAP7_75t_R``, and each output sees a 4 fF load, which stands for an abutting pin, a short wire and the receiving register.
 

@@ -12,8 +12,8 @@
 # them: on the same database and SPEF that gave sign-off's register and -2.6 ps on scan_out[11]
 # (scratch probes); read before them, it gave +71.2 ps there and -45.9 ps elsewhere.
 #
-# Only the functional SDC is timed, with scan_en free as in the flow. The shift mode had 1.99 ns of
-# setup slack in route-13's sign-off, and this stage only makes cells faster.
+# Only the functional SDC is timed, with scan_en free as in the flow. The shift mode runs at 5 ns, and
+# this stage only makes cells faster.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
