@@ -1,5 +1,6 @@
 # Synthesis settings
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/synth_canonicalize.tcl
 export SYNTH_SCRIPT = flow/synth.tcl
 
 # Units keep their names for reports, floorplan queries and scan.
