@@ -137,7 +137,7 @@ The cycles of a 32 x 32 job at ``ROW_W`` = 8 are:
 
 The 8-point half ring followed by a 4-point quarter cross is the pattern that meets the required 3,000 cycles or so. An 8-point quarter ring would take 23 steps and about 3,500 cycles for a typical job. Hiding the 7 warm-up rows instead would need a second horizontal filter in each interpolator (about 9,000 cells). The workload run of the testbench prints the mean over its sustained 32 x 32 jobs as ``FIGURE block32_cycles`` and the width as ``FIGURE row_width``. The workload run gives 2,855 cycles a job at a width of 8 (bench at commit ``9c66e9f``), against the limit of 3,150.
 
-The next job's beat 7, which is its hand-over, is held until the previous job has issued its last window read (interface specification, section Job flow control and hand-over), and its first read follows within the 9 cycles below. We read the condition "no longer needs the interpolators" that way, because the hand-over can release the previous job's window buffer to the fill port at the same edge, and a fill write cannot share a cycle with a read of that single-port macro.
+The next job's beat 7, which is its hand-over, is held until the previous job has issued its last window read (interface specification, section Job flow control and hand-over), and its first read follows within the 9 cycles below. We read the condition "no longer needs the interpolators" that way, because a hand-over that moves to the other window buffer empties the previous one for the fill port at the next edge, and a fill write cannot share a cycle with a read of that single-port macro.
 
 Latency bounds
 --------------

@@ -384,3 +384,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0 router markers, ``routing`` and ``drc`` passed
      - 22,378.7
+   * - route-15
+     - ``cb07da3``
+     - global routing, then stopped in detailed routing when the rtl check showed widened register arrays
+     - +2.8 (global routing)
+     - 0
+     -
+     - 0
+     -
+     -
