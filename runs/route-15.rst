@@ -18,7 +18,7 @@ Synthesis gave 143,397 cells and 43,399 um2 with the macros. A scratch synthesis
 
 The netlist's names show the cause. ``cost_l0.hadamard.butterfly`` is an array of 8 words of 10 bits in the RTL, and the netlist holds ``butterfly[0][0]`` to ``butterfly[1][39]``: the memory pass had merged the array's write ports into 2 words of 40 bits, so ``butterfly[1][0]`` in the netlist is not the RTL's ``butterfly[1][0]``, and the accumulators that the array feeds failed with it (840 in each cost engine).
 
-Commit ``4868959`` maps register arrays to flops word by word in the flow's canonicalizing step (``memory -nowiden``), before the memory pass can widen them. The same check on that commit's synthesized netlist (scratch build, ``1_synth.odb`` named as the final database) failed 2,149 of 15,458 registers and the same 66 SRAM inputs, with 148 RTL registers and 13 netlist registers left without a partner. Those are registers that Yosys merged with an equal one, such as 7 of the 8 elements of each interpolator's ``span_select`` and ``history_select``, and the fill unit's ``win_wr_row``, whose bits load ``beat[7:2]`` as ``src_wr_addr[6:2]`` do, together with ``seq.select_state`` and ``seq.merge_wait``, which the check lists whole on the RTL side and by bit on the netlist side. The check's help says that merged registers are handled, so the two remaining items stand in ``signoff/pending`` as faults of the check, each with its figure. A further scratch synthesis that kept every state register's encoding (``fsm_encoding`` none on every wire) failed 2,144 registers, so it was not taken. The word-by-word mapping costs 2,381 cells (145,778) and 226 um2.
+Commit ``4868959`` maps register arrays to flops word by word in the flow's canonicalizing step (``memory -nowiden``), before the memory pass can widen them. The same check on that commit's synthesized netlist (scratch build, ``1_synth.odb`` named as the final database) failed 2,149 of 15,458 registers and the same 66 SRAM inputs, with 148 RTL registers and 13 netlist registers left without a partner. Those are registers that Yosys merged with an equal one, such as 7 of the 8 elements of each interpolator's ``span_select`` and ``history_select``, and the fill unit's ``win_wr_row``, whose bits load ``beat[7:2]`` as ``src_wr_addr[6:2]`` do, together with the bits of ``seq.select_state`` and ``seq.merge_wait``, which the check lists as unpaired on both sides although their names match. The check's help says that merged registers are handled, so the two remaining items stand in ``signoff/pending`` as faults of the check, each with its figure. A further scratch synthesis that kept every state register's encoding (``fsm_encoding`` none on every wire) failed 2,144 registers, so it was not taken. The word-by-word mapping costs 2,381 cells (145,778) and 226 um2.
 
 Layout up to detailed routing
 -----------------------------

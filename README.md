@@ -8,15 +8,21 @@ The picture is the final database of run route-14 (window SRAM columns in grey, 
 
 ## Status
 
-**The design is not signed off.** The RTL is frozen at commit `d7b6946`. Since then only a simulation assertion was added (commit `8e3c6f9`), and the synthesized netlist stayed the same byte for byte.
+**The design is not signed off.** The RTL was frozen at commit `d7b6946` and changed once since, by a repair: commit `cb07da3` moves the job intake's hand-over to the other window buffer only when that buffer holds the job's `window_tag`. Before it, a descriptor with a tag that no window set carried released the current set, and the unit hung on the next job that needed it. The same change set, to be laid out once, also
 
-The latest sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. That run's verdict was SIGNOFF FAIL with 24 checks passed, because `slack` and `electrical` failed on two pending rows of route-13 that nothing fails under any more. With those rows removed, a second whole run gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`, which stands in `signoff/pending` as a fault of the check itself. The design is not signed off while it stands.
+- keeps the flip-flop names through synthesis and maps register arrays to flip-flops word by word (`cb07da3`, `4868959`), so that sign-off's `rtl` check fails on 2,143 registers and 66 SRAM inputs instead of 4,782 and 66 (route-16's placed database), and `signoff/pending` holds its two failing items instead of the whole check
+- times `scan_en` at sign-off in `shift`, the mode in which it switches, and has `make views` write the shift-mode SDC (`c5b7b94`)
+- has the repair stage after routing read the project's SDC after the extracted parasitics, as the setup stage does (`cb07da3`).
+
+Run route-16 lays out commit `4868959` from an empty build folder (`runs/route-16.rst`). ROUTE16_STATUS No sign-off of the changed design has run yet, so the sign-off figures below are those of run route-14, at commit `1b9d5fd` before the change set.
+
+The latest whole sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. With the stale pending rows of route-13 removed, it gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`. In that run `scan_en` was held constant in both modes.
 
 The history of the runs is in `runs/runs.rst`.
 
 ## Targets and results
 
-Figures are sign-off's on the routed and extracted database of run route-14 (commit `641302b`, with the setup stage of `6089e5b`), unless the row says otherwise. Older figures name their run.
+Figures are sign-off's on the routed and extracted database of run route-14 (commit `641302b`, with the setup stage of `6089e5b`), the design before the change set of `cb07da3`, unless the row says otherwise. Figures of route-16, the changed design, name that run. Older figures name their run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,7 +62,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 | `make route-timing` | setup on the extracted route by Vt swaps alone, which keep every wire |
 | `make finish` | the final database and the GDS |
 | `make signoff` | every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, then the project's own checks |
-| `make views` | GDS, LEF, both netlists, SPEF, the functional SDC and one Liberty view per corner, each corner in its own session |
+| `make views` | GDS, LEF, both netlists, SPEF, the SDC of each mode (`func` and `shift`) and one Liberty view per corner, each mode and corner in its own session |
 | `make adopt` | takes existing results as built from the current inputs |
 
 A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. The project's own checks are `check-plan` (utilization, the outline, keep-outs, pin sides and the north pin order, macro columns and orientation, scan chains, routing layers and feed points, on the placed database), `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each has a `-fault` target that builds a bad input and expects the check to fail.
@@ -78,12 +84,12 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 
 ## Open items
 
-- Not signed off (run route-14, SIGNOFF OPEN, 26 checks passed). The one item left open is the `rtl` tool row below.
+- Not signed off. The change set of `cb07da3` (the hand-over repair, flop names, `scan_en` in `shift`, the repair stage's SDC) is committed, and its layout, run route-16, has not reached sign-off. ROUTE16_OPEN Before it, run route-14 gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`.
 - Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
-- Sign-off's `rtl` check pairs registers by name and fails on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs (runs route-4, route-10, route-12, route-13 and route-14), because Yosys widens unpacked arrays and keeps one of several equal registers under its own name. Its help says that renamed and merged registers are handled, so the item stands in `signoff/pending` as a fault of the tool. `equiv` (the final netlist proved equal to the synthesized one) and `gatesim` (24 of 24 runs on both netlists) stand in for it.
+- Sign-off's `rtl` check pairs registers by name. It failed on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs up to run route-14, mostly because the flow's memory pass merged the write ports of register arrays into wide words. Synthesis now maps those arrays word by word (commit `4868959`), and the check failed on 2,143 of 15,454 registers and the same 66 SRAM inputs on route-16's placed database. What still fails are registers that Yosys merged with an equal one (such as 7 of the 8 elements of each interpolator's `span_select`, and the fill unit's write row address), which have no partner, and the registers and SRAM inputs that they feed. The check's help says that merged registers are handled, so its `registers` and `macros` items stand in `signoff/pending` as faults of the tool, with their figures and causes. `equiv` and `gatesim` stand in for them; on the changed design they have not run yet (route-14: `equiv` proved the final netlist equal to the synthesized one, and `gatesim` passed 24 of 24 runs on both netlists).
 - Size. Synthesis gives 141,909 cells against about 50,000 planned (route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
-- The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays because removing its flops changes how Yosys maps five modules. It can go with the next change to the netlist.
-- Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, so its check on an early beat 7 is that much looser. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
+- The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
+- Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, so its check on an early beat 7 is that much looser. The mixed run puts a stray `window_tag` only on the first of several jobs that share a window set, because a set that no descriptor names is never released (interface specification, Buffers). The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
 - CI took 14 to 43 min on clean clones against the 20-minute aim (1,645 s for the landing of `f80e08a`). Synthesis and global placement, about 25 minutes, are most of it.
-- `make views NUM_CORES=4` wrote the hand-off views of route-14's database (GDS, LEF, both netlists, SPEF, the functional SDC, and the slow and fast Liberty models, each corner in its own session, with a clock-to-output time of `res_valid` of 845.7 ps in the slow model and 521.4 ps in the fast one). The ECO has not started, and its sign-off configuration waits for the B-step limits.
+- `make views NUM_CORES=4` wrote the hand-off views of route-14's database (GDS, LEF, both netlists, SPEF, the functional SDC, and the slow and fast Liberty models, each corner in its own session, with a clock-to-output time of `res_valid` of 845.7 ps in the slow model and 521.4 ps in the fast one). Those views predate the shift-mode SDC, which `make views` now writes too and which no routed database has yet. The ECO has not started, and its sign-off configuration waits for the B-step limits.
