@@ -1,7 +1,7 @@
 goral-bpr integration notes
 ===========================
 
-goral-bpr is delivered as one hard block, ``goral_bpr``, placed twice in the chip. Its outline is a rectangle of 346.0 x 248.4 um (core 341.7 x 244.1 um) with the long edge north, set from the synthesized area at RTL freeze. The search-and-fetch neighbour abuts its north edge. These notes give what the block expects from the chip top and what it hands over. The ports and their behaviour are specified in the interface specification, and the budgets are derived in the specification.
+goral-bpr is delivered as one hard block, ``goral_bpr``, placed twice in the chip. Its outline is a rectangle of 347.4 x 249.5 um (core 343.1 x 245.2 um) with the long edge north, set from the synthesized area of commit ``4868959`` (run route-16). The search-and-fetch neighbour abuts its north edge. These notes give what the block expects from the chip top and what it hands over. The ports and their behaviour are specified in the interface specification, and the budgets are derived in the specification.
 
 Pins
 ----

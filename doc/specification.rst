@@ -371,7 +371,7 @@ The outline follows 54% utilization at RTL freeze, counting cells, tap cells and
 - core area (25,620 + 8,700 + 400) / 0.54 = about 64,300 um2
 - at 1.4:1 with the long edge north, width sqrt(64,300 x 1.4) = 300 um and height 300 / 1.4 = 214 um
 
-The RTL was frozen at commit ``d7b6946``, whose synthesized netlist is the same byte for byte as that of ``c6a7bfb``, and the outline is set from it. Synthesis gives 141,910 cells (the sign-off size check) and 19,397 um2 of standard cells, counting each flop as the scan twin that it becomes, which is 2.2 times the estimate above. With the 25,620 um2 of macros, 54% gives a core of 341.7 x 244.1 um (83,393 um2) and a die of 346.0 x 248.4 um, with 2.16 um of margin on each side. Each interpolator then spills out of its 48 um channel into the centre strip. Before the tree and its repairs the cells take a little over a third of the row area left between the macros and their 2 um halos (19,397 of about 52,000 um2), which leaves placement and the B-stepping ECO room. Later RTL changes need a reason from a report, a review or a failing test. The one since the freeze is the assertion on ``scan_out`` in the top (commit ``8e3c6f9``), for sign-off's gate-level runs on the final netlist, and it leaves the synthesized netlist unchanged.
+The RTL was frozen at commit ``d7b6946`` and has changed once since, by the hand-over repair of ``cb07da3``, and synthesis maps register arrays word by word since ``4868959``. The outline is set from the synthesis of ``4868959`` (run route-16). It gives 145,760 cells (the sign-off size check) and 19,778 um2 of standard cells, counting each flop as the scan twin that it becomes, which is 2.3 times the estimate above. With the 25,620 um2 of macros, 54% gives a core of 343.1 x 245.2 um (84,118 um2) and a die of 347.4 x 249.5 um, with 2.16 um of margin on each side. At the freeze the same rule gave 141,910 cells, 19,397 um2 and a core of 341.7 x 244.1 um. Each interpolator then spills out of its 48 um channel into the centre strip. Before the tree and its repairs the cells take a little over a third of the row area left between the macros and their 2 um halos (19,778 of about 52,000 um2), which leaves placement and the B-stepping ECO room. Later RTL changes need a reason from a report, a review or a failing test. Two were made since the freeze: the assertion on ``scan_out`` in the top (commit ``8e3c6f9``), for sign-off's gate-level runs on the final netlist, which left the synthesized netlist unchanged, and the hand-over repair (``cb07da3``), for sequences in which a stray ``window_tag`` hung the unit, which the bench's errors run now holds.
 
 ::
 

@@ -31,8 +31,8 @@ Figures are sign-off's on the routed and extracted database of run route-14 (com
 | Max transition | 150 ps | no pin over at any corner, worst 134.7 ps at SS (route-13: 4 pins over at SS, worst 171.9 ps) | route-14 |
 | Clock insertion and skew | port skew 44.45 ps, clock slew 60 ps at TT | mean insertion of core 692.6 ps at SS (531.4 TT, 440.4 FF), ctl 684.8 ps (523.7, 433.7); core arrivals spread over 105.3 ps at SS; core port skew 23.8 ps at SS, ctl 7.3 ps; slowest clock pin 51.5 ps at TT | route-14 |
 | SLVT share of cells | 32% at most | 28.97% (48,853 of 168,657), `make check-cells` on the final database | route-14 |
-| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 141,909 after synthesis, 168,657 after the tree and repairs, without fill and taps | route-14 |
-| Utilization at RTL freeze | 54% | 54.9% after global placement (`make check-plan`); core 341.7 x 244.1 um, die 346.0 x 248.4 um | route-3, `d7b6946`; route-8 |
+| Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 145,760 after synthesis (sign-off's `size` check, route-16, `4868959`); route-14: 141,909 after synthesis, 168,657 after the tree and repairs, without fill and taps | route-16; route-14 |
+| Utilization at RTL freeze | 54% | 54.9% after global placement (`make check-plan`'s script on the placed database); core 343.1 x 245.2 um, die 347.4 x 249.5 um (route-14: 341.7 x 244.1 and 346.0 x 248.4 um) | route-16, `4868959` |
 | Global routing overflow | 0 | 0 (M2 42.02% used, the busiest); route-14 kept this global route | route-13 |
 | Routing, DRC and LVS | clean | sign-off's `routing`, `drc` (in the judged rules) and `lvs` checks pass (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | route-14 |
 | Cycles per 32 x 32 job, normalized to a row width of 8 | 3,150 | 2,855 (workload), 2,848 (every vector at a fractional vertical phase) | route-9 (bench) |
@@ -87,7 +87,7 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 - Not signed off. The change set of `cb07da3` (the hand-over repair, flop names, `scan_en` in `shift`, the repair stage's SDC) is committed, and its layout, run route-16, has not reached sign-off. ROUTE16_OPEN Before it, run route-14 gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`.
 - Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
 - Sign-off's `rtl` check pairs registers by name. It failed on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs up to run route-14, mostly because the flow's memory pass merged the write ports of register arrays into wide words. Synthesis now maps those arrays word by word (commit `4868959`), and the check failed on 2,143 of 15,454 registers and the same 66 SRAM inputs on route-16's placed database. What still fails are registers that Yosys merged with an equal one (such as 7 of the 8 elements of each interpolator's `span_select`, and the fill unit's write row address), which have no partner, and the registers and SRAM inputs that they feed. The check's help says that merged registers are handled, so its `registers` and `macros` items stand in `signoff/pending` as faults of the tool, with their figures and causes. `equiv` and `gatesim` stand in for them; on the changed design they have not run yet (route-14: `equiv` proved the final netlist equal to the synthesized one, and `gatesim` passed 24 of 24 runs on both netlists).
-- Size. Synthesis gives 141,909 cells against about 50,000 planned (route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
+- Size. Synthesis gives 145,760 cells against about 50,000 planned (route-16; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
 - Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, so its check on an early beat 7 is that much looser. The mixed run puts a stray `window_tag` only on the first of several jobs that share a window set, because a set that no descriptor names is never released (interface specification, Buffers). The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
