@@ -86,7 +86,7 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 
 - Not signed off. The change set of `cb07da3` (the hand-over repair, flop names, `scan_en` in `shift`, the repair stage's SDC) is committed, and its layout, run route-16, has not reached sign-off. ROUTE16_OPEN Before it, run route-14 gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`.
 - Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
-- Sign-off's `rtl` check pairs registers by name. It failed on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs up to run route-14, mostly because the flow's memory pass merged the write ports of register arrays into wide words. Synthesis now maps those arrays word by word (commit `4868959`), and the check failed on 2,143 of 15,454 registers and the same 66 SRAM inputs on route-16's placed database. What still fails are registers that Yosys merged with an equal one (such as 7 of the 8 elements of each interpolator's `span_select`, and the fill unit's write row address), which have no partner, and the registers and SRAM inputs that they feed. The check's help says that merged registers are handled, so its `registers` and `macros` items stand in `signoff/pending` as faults of the tool, with their figures and causes. `equiv` and `gatesim` stand in for them; on the changed design they have not run yet (route-14: `equiv` proved the final netlist equal to the synthesized one, and `gatesim` passed 24 of 24 runs on both netlists).
+- Sign-off's `rtl` check pairs registers by name. It failed on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs up to run route-14, mostly because the flow's memory pass merged the write ports of register arrays into wide words. Synthesis now maps those arrays word by word (commit `4868959`), and the check failed on 2,143 of 15,454 registers and the same 66 SRAM inputs on route-16's placed database. What still fails are registers that Yosys merged with an equal one (such as 7 of the 8 elements of each interpolator's `span_select`, and the fill unit's write row address), which have no partner, and the registers and SRAM inputs that they feed. The check's help says that merged registers are handled, so its `registers` and `macros` items stand in `signoff/pending` as faults of the tool, with their figures and causes. `equiv` and `gatesim` stand in for them. With route-16's placed database read as the final one, `equiv` proved it equal to the synthesized netlist and `gatesim` passed 24 of 24 runs on both; on its routed netlist they have not run yet.
 - Size. Synthesis gives 145,760 cells against about 50,000 planned (route-16; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
