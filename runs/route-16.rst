@@ -43,6 +43,34 @@ Clock tree and global routing
 
 The ``ctl`` insertion was matched to core's 671.7 ps with 9 delay buffers (672.1 ps). The stages took 16 minutes for the tree and 21 for global routing.
 
-DETAILED_ROUTING
+Detailed routing
+----------------
 
-Not run on this commit yet: the repair and setup stages, fill, the GDS, sign-off, the project's own checks on the final database and ``make views``.
+Detailed routing ran alone on the machine at fourteen threads and ended with no marker after iteration 5, in 1 h 18 min with a peak of 45.2 GB (route-12: 2 h 28 min, 44.4 GB). The markers after iterations 0 to 5 were 43,515, 6,222, 4,241, 152, 25 and 0 (route-12: 43,617, 6,290, 4,306, 201, 24 and 1). The route holds 1,312,150 um of wire and 1,701,091 vias::
+
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO DRT-0195] Start 5th guides tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1312150 um.
+    Total number of vias = 1701091.
+
+The picture (``runs/route-16.png``) is the routed database before the repair stage, with the units coloured as in the README's picture.
+
+Repair stage
+------------
+
+``make finish NUM_CORES=14`` went on from the routed database. The repair stage now reads the project's SDC after the extracted parasitics, so its port budgets count from the register that sign-off measures (``job/g_support[0].support/quarter_x[11]``, at 403.0 ps at FF), and it judged the fill port's input flops short of hold for the first time::
+
+    route_repair: before repair
+    worst slack max 16.6
+    worst slack min -20.3
+    route_repair: 6 signal nets over 135 ps, 2 buffers placed, 6 drivers resized
+    [INFO RSZ-0046] Found 139 endpoints with hold violations.
+        final |       0 |     162 |            0 |    +0.0% |  -6.028 |  -6.537 | fill/in_data[4]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+A scratch timing session on the routed database and the same parasitics showed why. The fill port's input flops are clocked through the port's clock gate and four balance buffers, at 463.5 ps at FF, 60 ps after the reference register, while the path from ``fill_data[4]`` is three buffers and 63 ps long. Before repair ``fill/in_data[0]`` read -9.1 ps and ``fill/in_data[4]`` -3.8 ps at FF. The buffer that drives ``fill/in_data[4]`` also drives the header decode towards ``fill/phase[2]``, which has 65.4 ps of setup slack at SS. At SS the late clock arrivals of the fill and job port flops sampled (``in_data[0]``, ``in_data[127]``, ``beat_data[0]``, ``beat_data[127]``) are 23 to 63 ps after the mean core arrival of 675.6 ps, which sign-off's own script takes midway between early and late. Taken midway too (the late arrival divided by the 1.05 derate), they lie from about 10 ps before to 28 ps after it, under the port-skew bar of 44.45 ps, but sign-off has not checked it.
+
+ROUTE16_REPAIR
+
+Not run on this commit yet: REMAINING_STAGES sign-off, the project's own checks on the final database and ``make views``.

@@ -14,7 +14,7 @@ The picture is the final database of run route-14 (window SRAM columns in grey, 
 - times `scan_en` at sign-off in `shift`, the mode in which it switches, and has `make views` write the shift-mode SDC (`c5b7b94`)
 - has the repair stage after routing read the project's SDC after the extracted parasitics, as the setup stage does (`cb07da3`).
 
-Run route-16 lays out commit `4868959` from an empty build folder (`runs/route-16.rst`). ROUTE16_STATUS No sign-off of the changed design has run yet, so the sign-off figures below are those of run route-14, at commit `1b9d5fd` before the change set.
+Run route-16 lays out commit `4868959` from an empty build folder (`runs/route-16.rst`). It was routed with no marker left (global routing without overflow, detailed routing in 1 h 18 min). Its repair stage, the first to judge the port paths against sign-off's reference register, left hold at -6.0 ps at the fill port's input flops, which are clocked 60 ps after that register at FF. ROUTE16_STAGE No sign-off of the changed design has run yet, so the sign-off figures below are those of run route-14, at commit `1b9d5fd` before the change set.
 
 The latest whole sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. With the stale pending rows of route-13 removed, it gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`. In that run `scan_en` was held constant in both modes.
 
@@ -84,7 +84,7 @@ Run route-12 was the first `make signoff` from a clean checkout, and runs route-
 
 ## Open items
 
-- Not signed off. The change set of `cb07da3` (the hand-over repair, flop names, `scan_en` in `shift`, the repair stage's SDC) is committed, and its layout, run route-16, has not reached sign-off. ROUTE16_OPEN Before it, run route-14 gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`.
+- Not signed off. The change set of `cb07da3` (the hand-over repair, flop names, `scan_en` in `shift`, the repair stage's SDC) is committed, and its layout, run route-16, has not reached sign-off. Route-16's repair stage left hold at -6.0 ps at `fill/in_data[4]` on its own estimate, where a buffer that also feeds the fill header decode drives the flop, and the fill port's flops are clocked 60 ps after the reference register at FF (`runs/route-16.rst`). Before it, run route-14 gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`.
 - Setup on the scan outputs and transition, the two misses of route-13, pass in route-14. The repair stage now resizes the weak drivers of slow nets in place of splitting nets whose loads form one group, and the setup stage reads the project's SDC after the extracted parasitics (commit `641302b`), where it read the SDC of global routing with a stale port reference register before.
 - Sign-off's `rtl` check pairs registers by name. It failed on 4,780 to 4,782 of about 14,760 registers and 66 SRAM inputs up to run route-14, mostly because the flow's memory pass merged the write ports of register arrays into wide words. Synthesis now maps those arrays word by word (commit `4868959`), and the check failed on 2,143 of 15,454 registers and the same 66 SRAM inputs on route-16's placed database. What still fails are registers that Yosys merged with an equal one (such as 7 of the 8 elements of each interpolator's `span_select`, and the fill unit's write row address), which have no partner, and the registers and SRAM inputs that they feed. The check's help says that merged registers are handled, so its `registers` and `macros` items stand in `signoff/pending` as faults of the tool, with their figures and causes. `equiv` and `gatesim` stand in for them. With route-16's placed database read as the final one, `equiv` proved it equal to the synthesized netlist and `gatesim` passed 24 of 24 runs on both; on its routed netlist they have not run yet.
 - Size. Synthesis gives 145,760 cells against about 50,000 planned (route-16; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
