@@ -80,7 +80,7 @@ Hand-off views
      - ``goral_bpr_slow.lib``, ``goral_bpr_fast.lib``
      - Timing models at the slow (SS) and fast (FF) sign-off corners
 
-``make views`` wrote all of these views except the shift SDC for run route-14's database (commit ``1b9d5fd``). No routed database has yet been built with the shift SDC.
+``make views`` wrote all of these views, the shift SDC included, for run route-16's database (commit ``4868959``).
 
 B-stepping revision
 -------------------

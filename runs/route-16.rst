@@ -71,6 +71,64 @@ Repair stage
 
 A scratch timing session on the routed database and the same parasitics showed why. The fill port's input flops are clocked through the port's clock gate and four balance buffers, at 463.5 ps at FF, 60 ps after the reference register, while the path from ``fill_data[4]`` is three buffers and 63 ps long. Before repair ``fill/in_data[0]`` read -9.1 ps and ``fill/in_data[4]`` -3.8 ps at FF. The buffer that drives ``fill/in_data[4]`` also drives the header decode towards ``fill/phase[2]``, which has 65.4 ps of setup slack at SS. At SS the late clock arrivals of the fill and job port flops sampled (``in_data[0]``, ``in_data[127]``, ``beat_data[0]``, ``beat_data[127]``) are 23 to 63 ps after the mean core arrival of 675.6 ps, which sign-off's own script takes midway between early and late. Taken midway too (the late arrival divided by the 1.05 derate), they lie from about 10 ps before to 28 ps after it, under the port-skew bar of 44.45 ps, but sign-off has not checked it.
 
-ROUTE16_REPAIR
+The -6.0 ps times the nets that the repairs changed without wires. The router then left 2,266 markers after routing the changed nets, and 753, 31 and 0 after three marker steps (route-14: 2,122, 637, 26, 2, 2 and 0). The stage took 53 minutes with a peak of 47.5 GB; the machine had no swap, and 16 GB of swap was added by hand early in the stage. The route holds 1,312,214 um of wire and 1,704,932 vias.
 
-Not run on this commit yet: REMAINING_STAGES sign-off, the project's own checks on the final database and ``make views``.
+Setup stage and finish
+----------------------
+
+With every net extracted again and the project's SDC read after the parasitics, the setup stage read +17.3 ps of setup and +6.7 ps of hold, so nothing was swapped, and the hold shortfall that the repair stage estimated at the fill port is gone::
+
+    route_timing: before the Vt swaps
+    worst slack max 17.3
+    worst slack min 6.7
+    route_timing: 0 cells swapped to another Vt in 0 rounds
+
+Fill and the GDS followed. On the final database ``make check-cells`` passed (SLVT 28.23%, 48,658 of 172,344 cells; hold buffers 3.41% of cell area, 10,497 cells, 776.1 of 22,737.9 um2), and ``make reset-x`` and ``make latency`` passed (last beat to first read at most 8 cycles, last row to next centre at most 10). ``make scan-shift`` passed through all 16 chains of the final netlist. ``make views NUM_CORES=4`` wrote every hand-off view, the shift-mode SDC included, in which ``scan_en`` has its input delays and no case analysis.
+
+Sign-off, in part
+-----------------
+
+The whole ``signoff run`` takes longer than was left, so its checks ran in two parts with ``--only`` on the final database (``build/signoff/partial16`` and ``partial16b``, ``-j 6`` each). ``scan_en`` is now timed in ``shift``, and its paths to the clock gates are the worst of that mode::
+
+    OPEN  rtl          4 of 6 items passed, 421 s
+            fail registers: 2143 of 15454 registers' next states differ from the RTL: seq.merge_wait, ... [open: tool: ...]
+            fail macros: 66 of 4388 macro inputs differ from the RTL: win.g_ram[9].u_sram.u_ram/addr_in[0], ... [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 621 s
+    PASS  slack        36 of 36 items passed, 623 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  crossings    4 of 4 items passed, 186 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-14
+     - route-16
+   * - setup, ``func``, SS / TT / FF
+     - +5.7 / +151.4 / +209.6 ps
+     - +17.9 / +139.9 / +197.6 ps (worst at ``scan_out[9]``)
+   * - setup, ``shift``, SS / TT / FF
+     - +1.99 / +2.13 / +2.21 ns, ``scan_en`` held
+     - +1.27 / +1.57 / +1.74 ns, from ``scan_en`` to ``win/u_l1_write_gate``
+   * - hold, both modes, SS / TT / FF
+     - +18.0 / +14.4 / +7.7 ps
+     - +28.9 / +19.5 / +6.7 ps
+   * - worst transition
+     - 134.7 ps at SS
+     - 134.5 ps at SS
+   * - ``rtl``
+     - 4,782 of 14,761 registers, 66 SRAM inputs, under the row ``goral_bpr:rtl:*``
+     - 2,143 of 15,454 registers, 66 SRAM inputs, under the rows for those two items
+
+The second part passed ``size``, ``structure``, ``equiv``, ``crossings``, ``gatesim`` (24 of 24 runs on the synthesized and the final netlist), ``parasitics``, ``corners`` and ``ir`` (worst drop 1.80%, 11.34 mV, route-14: 1.81%), and failed ``clocks`` on the slew of two clock pins at TT::
+
+    PASS  ir           2 of 2 items passed, 1616 s
+    FAIL  clocks       14 of 16 items passed, 1795 s
+            fail slew/func/TT: 60.089 ps (at most 60), win/select_l0[0]$_SDFFE_PP0P_/CLK; 2 of 15346 pins over
+            fail slew/shift/TT: 60.089 ps (at most 60), win/select_l0[0]$_SDFFE_PP0P_/CLK; 2 of 15346 pins over
+
+The repair stage leaves clock nets to the tree since run route-8, and this leaf came out 0.09 ps over the limit. It stands in ``signoff/pending`` until a later run mends it. The mean core arrival at SS was 675.4 ps (ctl 660.9 ps), against route-14's 692.6 ps.
+
+Not run on this commit: the rest of the whole sign-off (``lock``, ``design``, ``bench``, ``coverage``, ``mutants``, ``frozen``, ``placement``, ``macros``, ``grid``, ``routing``, ``antenna``, ``power``, ``drc``, ``lvs``, ``exceptions``, ``rebuilt``, ``levels``, ``goals``, ``faults``, ``record``). ``lock`` to ``coverage`` passed at commit ``07d9e39`` on the same RTL and bench.

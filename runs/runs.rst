@@ -393,3 +393,12 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      -
      -
+   * - route-16
+     - ``4868959``
+     - every stage to the GDS, ``make views``, and 14 of sign-off's checks in two ``--only`` parts (12 passed, ``rtl`` open on its tool rows, ``clocks`` failed on two clock pins at 60.089 ps at TT); the whole sign-off not run
+     - +17.9
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers
+     - 22,737.9
