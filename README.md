@@ -8,13 +8,13 @@ The picture is the final database of run route-14 (window SRAM columns in grey, 
 
 ## Status
 
-**The design is not signed off.** The RTL was frozen at commit `d7b6946` and changed once since, by a repair: commit `cb07da3` moves the job intake's hand-over to the other window buffer only when that buffer holds the job's `window_tag`. Before it, a descriptor with a tag that no window set carried released the current set, and the unit hung on the next job that needed it. The same change set, to be laid out once, also
+**The design is not signed off.** The RTL was frozen at commit `d7b6946` and changed once since, by a repair: commit `cb07da3` moves the job intake's hand-over to the other window buffer only when that buffer holds the job's `window_tag`. Before it, a descriptor with a tag that no window set carried released the current set, and the unit hung on the next job that needed it. The same change set, laid out together in run route-16, also
 
-- keeps the flip-flop names through synthesis and maps register arrays to flip-flops word by word (`cb07da3`, `4868959`), so that sign-off's `rtl` check fails on 2,143 registers and 66 SRAM inputs instead of 4,782 and 66 (route-16's placed database), and `signoff/pending` holds its two failing items instead of the whole check
+- keeps the flip-flop names through synthesis and maps register arrays to flip-flops word by word (`cb07da3`, `4868959`), so that sign-off's `rtl` check fails on 2,143 registers and 66 SRAM inputs instead of 4,782 and 66 (route-16's final database), and `signoff/pending` holds its two failing items instead of the whole check
 - times `scan_en` at sign-off in `shift`, the mode in which it switches, and has `make views` write the shift-mode SDC (`c5b7b94`)
 - has the repair stage after routing read the project's SDC after the extracted parasitics, as the setup stage does (`cb07da3`).
 
-Run route-16 lays out commit `4868959` from an empty build folder (`runs/route-16.rst`). It reached the GDS with no router marker left, and `make views` wrote every view of it. Sign-off's checks ran on it in part, with `--only`: `slack` (setup and hold in `func` and `shift`, `scan_en` now timed, at SS, TT and FF), `electrical`, `sdc`, `constrained`, `equiv`, `crossings`, `size` and `structure` passed, and `rtl` stayed open on its two rows. A second part passed `gatesim`, `parasitics`, `corners` and `ir`, and failed `clocks` on two clock pins at 60.089 ps at TT against 60 ps, which stand in `signoff/pending`. The whole `make signoff` has not run on it, so `routing`, `drc`, `lvs`, `antenna`, `grid`, `power`, and the rest are not yet judged, and the table below gives route-14's figures for them.
+Run route-16 lays out commit `4868959` from an empty build folder (`runs/route-16.rst`). It reached the GDS with no router marker left, and `make views` wrote every view of it. Sign-off's checks ran on it in part, with `--only`: `slack` (setup and hold in `func` and `shift`, `scan_en` now timed, at SS, TT and FF), `electrical`, `sdc` and `constrained` passed, and `rtl` stayed open on its two rows. A second part passed `equiv`, `crossings`, `size`, `structure`, `gatesim`, `parasitics`, `corners` and `ir`, and failed `clocks` on two clock pins at 60.089 ps at TT against 60 ps, which stand in `signoff/pending`. The whole `make signoff` has not run on it, so `routing`, `drc`, `lvs`, `antenna`, `grid`, `power`, and the rest are not yet judged, and the table below gives route-14's figures for them.
 
 The latest whole sign-off is that of run route-14 (`runs/route-14.rst`): `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone, resumed from its stamps at the repair stage with commit `641302b` (setup stage `6089e5b`), and the whole `signoff run` in `func` and `shift` at SS, TT and FF. Every timing, transition, clock, IR-drop, routing, DRC and LVS item passed, and the project's own checks passed. With the stale pending rows of route-13 removed, it gave SIGNOFF OPEN with 26 checks passed, open only on `rtl`. In that run `scan_en` was held constant in both modes.
 
