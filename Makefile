@@ -183,10 +183,11 @@ $(route_repair_RESULT): $(STAMPS)/route_repair.sha256
 	done
 	$(RECORD)
 
-# Setup on the extracted route by Vt swaps alone, which keep every wire
+# Setup on the extracted route, and clock-pin slew at the typical corner, by Vt swaps alone, which
+# keep every wire
 route_timing_RESULT = $(RESULTS)/5_route.odb
 route_timing_FLOW = route
-route_timing_INPUTS = $(route_repair_RESULT) flow/route_timing.tcl flow/route_extract.tcl
+route_timing_INPUTS = $(route_repair_RESULT) flow/route_timing.tcl flow/route_extract.tcl flow/clock_slew.tcl
 route_timing_IGNORE = PRE_FILLCELL_TCL
 
 route-timing: $(route_timing_RESULT)

@@ -99,6 +99,10 @@ export GORAL_REPAIR_ROUTE_STEPS = 20
 export GORAL_TIMING_SETUP_MARGIN_PS = 5
 export GORAL_TIMING_ROUNDS = 4
 
+# Sign-off holds clock pins to 60 ps at the typical corner. A leaf driver whose pin comes within
+# 0.5 ps of that goes to a faster Vt.
+export GORAL_CLOCK_SLEW_PS = 59.5
+
 # The kit has no antenna diode cell, so repair after detailed routing could only route again.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -62,6 +62,23 @@ proc report_timing_state {label} {
     report_tns -digits 1
 }
 
+# Clock-pin slew at the typical corner, judged in a session of its own that reads that corner's
+# Liberty. Its Vt swaps are made here before the setup rounds.
+set clock_swaps $::env(RESULTS_DIR)/5_4_route_timing.clock_swaps
+set ::env(CLOCK_SLEW_ODB) $renamed_odb
+set ::env(CLOCK_SLEW_SPEF) $spef
+set ::env(CLOCK_SLEW_SWAPS) $clock_swaps
+exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) flow/clock_slew.tcl \
+    >@ stdout 2>@ stderr
+set file [open $clock_swaps]
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    puts "route_timing: $name to $master for clock-pin slew"
+}
+close $file
+
 source flow/cell_shapes.tcl
 read_parasitics $spef
 set ::clock_tree_built 1
