@@ -80,7 +80,7 @@ Hand-off views
      - ``goral_bpr_slow.lib``, ``goral_bpr_fast.lib``
      - Timing models at the slow (SS) and fast (FF) sign-off corners
 
-``make views`` wrote all of these views, the shift SDC included, for run route-16's database (commit ``4868959``).
+``make views`` wrote all of these views, the shift SDC included, for run route-17's database (the layout of commit ``4868959`` with the setup stage of ``dfc7ae7``).
 
 B-stepping revision
 -------------------

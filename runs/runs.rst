@@ -402,3 +402,21 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0 router markers
      - 22,737.9
+   * - route-17
+     - ``dfc7ae7``
+     - route-16's database from the setup stage, with one clock leaf driver taken to SLVT for clock-pin slew at TT; fill, GDS, ``make views`` and the whole sign-off with ``--record`` (SIGNOFF FAIL, 26 passed, on the stale pending row of the slew; ``rtl`` open)
+     - +18.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, ``routing`` and ``drc`` passed
+     - 22,737.9
+   * - route-17, sign-off again
+     - ``b2c7724``
+     - the whole sign-off on the same database, with the registers that have no partner listed for ``rtl`` and ``signoff/pending`` empty: SIGNOFF PASS, 29 passed, and every project check passed
+     - +18.1
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, ``routing`` and ``drc`` passed
+     - 22,737.9
