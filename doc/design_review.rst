@@ -67,7 +67,7 @@ The bench runs named in the last column pass at commit ``8e5c474``, with the han
    * - R11
      - A rejected job never released its window set and source block, so the fill port hung. A register reset clears job J1's bank, J1 gets an error and never runs, the window fill for J2 into buffer 0 waits for a swap that never comes, and source block S3 cannot enter buffer 1.
      - high
-     - Every descriptor, rejected or not, passes through the in-order hand-over and returns its error result. It moves to the other window buffer by the same rule as a good job, which releases the old one, and it releases its source buffer once its result has been transferred. A descriptor whose ``window_tag`` neither window buffer holds moves nothing. It waits for the other buffer only until the next job's source block is in, and the descriptor after it releases both buffers when its own set can only come after both (interface specification, section Job flow control and hand-over).
+     - Every descriptor, rejected or not, passes through the in-order hand-over and returns its error result. It moves to the other window buffer by the same rule as a good job, which releases the old one, and it releases its source buffer once its result has been transferred. A descriptor whose ``window_tag`` neither window buffer holds moves nothing. It waits for the other buffer only until the next job's source block is in, and the descriptor after it releases both buffers once the set for the current buffer waits at the fill port ahead of the next job's source block, since its own set can then only come after both. A window set's tag differs from those of the two sets before it (interface specification, sections Buffers and Job flow control and hand-over).
      - Bench run errors, with a rejected job between good ones and the stray-tag sequences, and the mixed runs
    * - R12
      - The skew between the ``clk_core`` and ``clk_ctl`` ports was neither limited nor counted in the crossing timing. If ``clk_ctl`` arrives 40 ps late, a core to ``ctl`` path with 2 ps of hold slack becomes a 38 ps violation that block sign-off cannot see.

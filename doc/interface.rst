@@ -130,9 +130,9 @@ Buffers
 
 There are two window buffers and two source buffers. Each buffer is empty, filling or full. A header is always accepted. Its first payload beat is accepted only once the buffer that the header names is empty. ``fill_ready`` is 0 until then, and 1 from the edge that empties the buffer. The buffer is then filling. Once the last word is written, a window buffer becomes full with its tag three cycles after its last payload beat is accepted, and a source buffer two cycles after, so a hand-over that needs the item can come from the fifth or the fourth edge after that beat. The other payload beats are accepted at one beat a cycle.
 
-A window buffer is emptied at the edge after the hand-over of a later job that moves to the other window buffer, and both are emptied together for a descriptor that names a set coming after both (see the job hand-over below). A source buffer is emptied at the edge after the transfer of the last beat of the result of the job that used it.
+A window buffer is emptied at the edge after the hand-over of a later job that moves to the other window buffer, and both are emptied together for a descriptor after a ``WINDOW_TAG`` whose set comes after both (see the job hand-over below). An empty or filling window buffer holds no set, whatever tag it last held. A source buffer is emptied at the edge after the transfer of the last beat of the result of the job that used it.
 
-The sender is expected to alternate buffers, 0 first, for each kind of item, and to send window sets and source blocks in the order that the jobs use them, so that no item that only later jobs use comes ahead of an item that an earlier job uses. A window set's tag must differ from that of the set before it. A sender without errors names every window set in at least one descriptor, but a set whose only descriptor carries a wrong ``window_tag`` is still released (see the job hand-over below).
+The sender is expected to alternate buffers, 0 first, for each kind of item, and to send window sets and source blocks in the order that the jobs use them, so that no item that only later jobs use comes ahead of an item that an earlier job uses. The one exception is a window set sent early into an empty window buffer, such as set B right after set A, which may come ahead of the source blocks of earlier jobs. A window set's tag must differ from those of the two sets before it, so that after a descriptor with a wrong ``window_tag`` a tag held in the current buffer always names the set in it. A sender without errors names every window set in at least one descriptor, but a set whose only descriptor carries a wrong ``window_tag`` is still released (see the job hand-over below).
 
 Job port
 --------
@@ -297,7 +297,7 @@ Job flow control and hand-over
 goral-bpr holds one running job and takes in the next descriptor beside it. Beats 0 to 6 are accepted as they come, once the previous descriptor's last beat has been accepted. ``job_ready`` is 0 for beat 7 until all of the following hold, and beat 7 is then accepted as soon as it is offered:
 
 - the previous job no longer needs the interpolators (it has issued its last window read, at the latest when its result is first offered), so that this job's first window read can follow within 9 cycles
-- the current window buffer holds ``window_tag``, or the other window buffer is full (with any tag) and no release of both buffers is due (below), or both source buffers are full with blocks that no job has taken. With no current buffer after a core reset, either window buffer must be full instead.
+- the current window buffer holds ``window_tag``, or the other window buffer is full (with any tag), unless the previous descriptor was handed over without its ``window_tag``, no release has followed, and neither buffer holds this one's (below), or both source buffers are full with blocks that no job has taken. With no current buffer after a core reset, either window buffer must be full instead.
 - the next source buffer in turn (buffer 0 after reset, then alternating) is full with a block that no earlier job has taken (a taken buffer stays full until it is released after its job's result, and must then be filled again)
 
 While the other window buffer is not yet full, a descriptor whose set neither buffer holds therefore waits until the other buffer is full, because the fill and job ports have no ordering and its set may still be on its way. It waits no longer once the source block of the job after it is in (both source buffers full and neither taken), because its set would have come ahead of that block. Its ``window_tag`` is then wrong, and it is handed over at once.
@@ -306,9 +306,11 @@ The transfer of beat 7 is the hand-over. A job whose ``window_tag`` the current 
 
 Every descriptor passes through the hand-over, including one that will get an error result, so that one bad descriptor costs only its own result.
 
-A descriptor that is handed over on a window buffer without its ``window_tag`` gets ``WINDOW_TAG``, unless a lower code applies, and releases nothing, because later jobs may still need either set. The descriptor after it settles the matter. If both window buffers are full and neither holds its ``window_tag``, its set can only come after both, since sets arrive in the order that the jobs use them, so both window buffers are released for it. No release is due while both source buffers are full with blocks that no job has taken, since the descriptor's ``window_tag`` is then wrong (above). This happens at the first edge at which beats 0 to 6 of that descriptor have been accepted, the last of them at least two edges before, beat 7 has not, and the previous job no longer needs the interpolators. The current buffer stays current, and the sender fills it next, because buffers alternate. Beat 7 then waits under the conditions above, so the descriptor is handed over once its set is in the current buffer. For example, with set A current in buffer 0 and set B full in buffer 1, a descriptor meant for B whose ``window_tag`` no set carries gets ``WINDOW_TAG``. The next descriptor names set C, which waits at the fill port for buffer 0. Both buffers are released for it, C enters buffer 0, and that descriptor and later ones on C end with status ``OK``.
+A descriptor that is handed over on a window buffer without its ``window_tag`` gets ``WINDOW_TAG``, unless a lower code applies, and releases nothing, because later jobs may still need either set. This includes a descriptor handed over on an empty or filling buffer, which holds no set. The descriptor after it settles the matter. If both window buffers are full and neither holds its ``window_tag``, its beat 7 waits. Once the header of a window set for the current buffer has been accepted at the fill port and waits for that buffer, while the source buffer after this descriptor's own is empty or full with a block that a job has taken, the waiting set was sent ahead of the next job's source block, so the descriptor names that set or a later one, and both window buffers are released. This happens at the first edge at which all of this holds, beats 0 to 6 of that descriptor have been accepted, the last of them at least two edges before, beat 7 has not, and the previous job no longer needs the interpolators. A source block counts here from the edge at which its first payload beat is accepted, because a header can follow its last beat before the block is full. The current buffer stays current and the waiting set fills it. Beat 7 then waits under the conditions above, so the descriptor is handed over once its set is in the current buffer. If instead the next job's source block comes first, no buffer is released, and once both source buffers are full with blocks that no job has taken, its ``window_tag`` is wrong too (above) and it is handed over at once with ``WINDOW_TAG``.
 
-The same rule gives these outcomes for other faults. A set that no descriptor names at all costs the result of the first descriptor on the set after it, which gets ``WINDOW_TAG``. Two descriptors in a row whose ``window_tag`` neither buffer holds release both buffers at the second one, so a later descriptor that names one of those two sets waits for a set that does not come.
+For example, with set A current in buffer 0 and set B full in buffer 1, a descriptor meant for B whose ``window_tag`` no set carries gets ``WINDOW_TAG``. If the next descriptor names set C, C's header waits at the fill port for buffer 0, both buffers are released, C enters buffer 0, and that descriptor and later ones on C end with status ``OK``. If the next descriptor carries a wrong ``window_tag`` as well and the jobs after it use A or B, the source block of the job after it comes in before any set for buffer 0. That descriptor then gets ``WINDOW_TAG`` without a release, and later descriptors on A or B end with status ``OK``. Two bad descriptors in a row thus cost their two results.
+
+A set that no descriptor names at all costs the result of the first descriptor on the set after it, which gets ``WINDOW_TAG``.
 
 Result port
 -----------

@@ -31,8 +31,10 @@ module bpr_fill
   output logic [1:0]   win_full,
   output logic [15:0]  win_tag_0,
   output logic [15:0]  win_tag_1,
+  output logic [1:0]   win_waiting,
   input  logic [1:0]   win_release,
   output logic [1:0]   src_full,
+  output logic [1:0]   src_empty,
   output logic [15:0]  src_tag_0,
   output logic [15:0]  src_tag_1,
   input  logic [1:0]   src_release,
@@ -52,7 +54,6 @@ module bpr_fill
   logic         item_buffer;
   logic [9:0]   beat;
   logic [1:0]   win_empty;
-  logic [1:0]   src_empty;
 
   logic         transfer;
   logic         take_header;
@@ -338,6 +339,9 @@ module bpr_fill
       src_tag <= item_tag;
     end
   end
+
+  // Window set header taken, first payload beat not yet
+  assign win_waiting = {2{phase == PHASE_FIRST && item_window}} & (item_buffer ? 2'b10 : 2'b01);
 
   assign win_tag_0 = g_buffer[0].win_tag;
   assign win_tag_1 = g_buffer[1].win_tag;

@@ -21,8 +21,10 @@ module bpr_job
   input  logic [1:0]   win_full,
   input  logic [15:0]  win_tag_0,
   input  logic [15:0]  win_tag_1,
+  input  logic [1:0]   win_waiting,
   output logic [1:0]   win_release,
   input  logic [1:0]   src_full,
+  input  logic [1:0]   src_empty,
   input  logic [15:0]  src_tag_0,
   input  logic [15:0]  src_tag_1,
 
@@ -121,11 +123,13 @@ module bpr_job
   // in, the set would have come ahead of it, so the tag is wrong and waits no more.
   logic other_holds;
   logic later_source;
+  logic later_source_started;
   logic tag_missed;
   logic skip_sets;
   logic release_sets;
 
   assign later_source = src_full[!source_next] && !source_taken[!source_next];
+  assign later_source_started = !src_empty[!source_next] && !source_taken[!source_next];
   assign window_present = current_valid ? current_match || later_source || win_full[!current] && !skip_sets : win_full != 2'd0;
   assign source_present = src_full[source_next] && !source_taken[source_next];
   assign handover_allowed = seq_free && window_present && source_present;
@@ -378,12 +382,14 @@ module bpr_job
   assign new_window_tag = new_current ? win_tag_1 : win_tag_0;
 
   // After a WINDOW_TAG, a descriptor whose window_tag neither full buffer holds
-  // names a set that comes after both, because sets arrive in the order that
-  // jobs use them. Both buffers are released once the previous job is done
-  // with the interpolators, and beat 7 then waits for the current buffer,
-  // which the next set fills, so that a bad descriptor cannot strand its set.
+  // waits. If the next set's header then waits at the fill port for the
+  // current buffer, that set was sent ahead of this job's successor, so this
+  // job names it or a later one and both buffers are released. If the next
+  // job's source block comes first, this tag is wrong too and nothing moves.
+  // That block turns full two edges after its last beat, and the header can
+  // follow that beat at once, so the block counts from its first beat here.
   assign skip_sets = tag_missed && win_full[current] && win_full[!current] && !current_match && !other_holds && !later_source;
-  assign release_sets = skip_sets && seq_free && beat == 3'd7 && !transfer;
+  assign release_sets = skip_sets && win_waiting[current] && !later_source_started && seq_free && beat == 3'd7 && !transfer;
   assign win_release = {2{handover && switch_window}} & (current ? 2'b10 : 2'b01) | {2{release_sets}};
 
   always_ff @(posedge clk) begin
@@ -408,7 +414,7 @@ module bpr_job
     if (rst)
       tag_missed <= 1'b0;
     else if (handover)
-      tag_missed <= new_window_tag != in_window_tag;
+      tag_missed <= !win_full[new_current] || new_window_tag != in_window_tag;
     else if (release_sets)
       tag_missed <= 1'b0;
   end
@@ -424,7 +430,7 @@ module bpr_job
     if (handover) begin
       in_window_buffer <= new_current;
       in_source_buffer <= source_next;
-      in_window_error <= new_window_tag != in_window_tag;
+      in_window_error <= !win_full[new_current] || new_window_tag != in_window_tag;
       in_source_error <= (source_next ? src_tag_1 : src_tag_0) != in_source_tag;
     end
   end

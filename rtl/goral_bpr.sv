@@ -81,8 +81,10 @@ module goral_bpr
   logic [1:0]   win_full;
   logic [15:0]  win_tag_0;
   logic [15:0]  win_tag_1;
+  logic [1:0]   win_waiting;
   logic [1:0]   win_release;
   logic [1:0]   src_full;
+  logic [1:0]   src_empty;
   logic [15:0]  src_tag_0;
   logic [15:0]  src_tag_1;
   logic [1:0]   src_release;
@@ -109,8 +111,10 @@ module goral_bpr
     .win_full     (win_full),
     .win_tag_0    (win_tag_0),
     .win_tag_1    (win_tag_1),
+    .win_waiting  (win_waiting),
     .win_release  (win_release),
     .src_full     (src_full),
+    .src_empty    (src_empty),
     .src_tag_0    (src_tag_0),
     .src_tag_1    (src_tag_1),
     .src_release  (src_release),
@@ -241,8 +245,10 @@ module goral_bpr
     .win_full            (win_full),
     .win_tag_0           (win_tag_0),
     .win_tag_1           (win_tag_1),
+    .win_waiting         (win_waiting),
     .win_release         (win_release),
     .src_full            (src_full),
+    .src_empty           (src_empty),
     .src_tag_0           (src_tag_0),
     .src_tag_1           (src_tag_1),
     .seq_free            (seq_free),
