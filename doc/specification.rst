@@ -283,7 +283,7 @@ The modes are ``func`` and ``shift``. Scan is full, so all flops are scan flops 
 
 There are 16 chains. Chain 15 holds the ``ctl`` flops alone (the 768 table bits, the bank valid bits and the slave's state, about 900 flops by estimate), so that no chain crosses a clock domain. Chains 0 to 14 share the core flops evenly. In the RTL, ``scan_out`` reads 0, which an assertion in the top checks. In the layout each bit follows the last flop of its chain, also in functional operation.
 
-The chains are stitched twice. After global placement they are stitched by location, so that the placer and the early checks see every scan path. After the clock tree they are stitched again by clock leaf: each core chain takes whole leaf nets in a band of the die, south to north, and visits its leaves from the latest clock arrival to the earliest. A shift hop between two leaves then never captures on a later clock than it launches, and within one leaf the clocks differ by a few picoseconds. The first stitching hopped between leaves up to 100 ps apart, and hold repair before global routing had placed 6,874 hold buffers (runs cts-1 and route-1). Stitched by leaf, the same repairs placed 608 (run route-2). In run route-2 the 15 core chains hold 958 to 972 flops each and chain 15 holds the 859 ctl flops. A chain's first flop is a port register of the scan input, and a head from the latest leaf lay up to 81 ps after the mean of core's port registers in run route-12, against the sign-off limit of 44.45 ps. Each chain therefore starts at the flop nearest its scan input buffer among those within 10 ps of its clock's mean arrival, and the one hop from there into the latest leaf takes a few hold buffers.
+The chains are stitched twice. After global placement they are stitched by location, so that the placer and the early checks see every scan path. After the clock tree they are stitched again by clock leaf: each core chain takes whole leaf nets in a band of the die, south to north, and visits its leaves from the latest clock arrival to the earliest. A shift hop between two leaves then never captures on a later clock than it launches, and within one leaf the clocks differ by a few picoseconds. The first stitching hopped between leaves up to 100 ps apart, and hold repair before global routing had placed 6,874 hold buffers (runs cts-1 and route-1). Stitched by leaf, the same repairs placed 608 (run route-2). In run route-2 the 15 core chains hold 958 to 972 flops each and chain 15 holds the 859 ctl flops. A chain's first and last flops are port registers of the scan ports, and a head from the latest leaf lay up to 81 ps after the mean of core's port registers in run route-12, against the sign-off limit of 44.45 ps. Each chain therefore starts at the flop nearest its scan input buffer among those within 10 ps of its clock's mean arrival, and ends at the one nearest its scan output buffer, and the hops from and to them take a few hold buffers. Routing still moves the arrivals. In run route-18 the head of chain 3 stood 1.8 ps from the mean after the tree and 51.3 ps after it in sign-off, so the repair stage after detailed routing judges the ends again on the extracted route, and swaps an end more than 20 ps from the mean for a flop of the same chain within 10 ps of it.
 
 Port budgets
 ------------

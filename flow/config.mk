@@ -51,7 +51,7 @@ export PRE_CTS_TCL = flow/clock_prepare.tcl
 export POST_CTS_TCL = flow/clock_finish.tcl
 export GORAL_SDC = flow/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export GORAL_SCAN_HEAD_BAND_PS = 10
+export GORAL_SCAN_END_BAND_PS = 10
 
 # Repair margins in ps, and for slew in percent. Sign-off's hold uncertainty of 5 ps is in the SDC
 # already. With a hold margin of 15 ps on placement estimates, sign-off still found hold short by
@@ -95,8 +95,10 @@ export GORAL_REPAIR_ROUTE_STEPS = 20
 
 # Setup on the routed database
 # After fill, setup is judged on the extracted route and mended by Vt swaps alone, a round at a time
-# with the parasitics read again after each.
+# with the parasitics read again after each. A cell whose hold slack at the fast corner is under the
+# hold margin keeps its Vt.
 export GORAL_TIMING_SETUP_MARGIN_PS = 5
+export GORAL_TIMING_HOLD_MARGIN_PS = 5
 export GORAL_TIMING_ROUNDS = 4
 
 # Sign-off holds clock pins to 60 ps at the typical corner. A leaf driver whose pin comes within

@@ -67,6 +67,16 @@ foreach inst [$block getInsts] {
 # and hold repair placed 1,236 delay cells. Clock slew is the tree's to mend.
 report_check_types -max_slew -violators > $::env(REPORTS_DIR)/5_3_route_repair_slew.rpt
 
+# Scan chain ends
+# Sign-off holds each port register within 44.45 ps of its clock's mean arrival over all registers,
+# and a chain's first and last flops are port registers. The stitch after the tree picks them within
+# 10 ps of that mean on placement estimates, yet in run route-18 the head of chain 3 stood 51.3 ps
+# after it in sign-off at SS. Here the ends are judged on the extracted route, and an end more than
+# 20 ps from the mean is swapped for a flop of the same chain within 10 ps of it. The hops that
+# this makes get their hold buffers below.
+source flow/scan_ends.tcl
+move_scan_ends {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} 20.0
+
 # Signal slew, then hold
 # The margins cover what the router's repair passes and sign-off's extraction still change. Nets
 # that the repairs change lose their extracted parasitics and are timed without wires, which warns
@@ -95,6 +105,54 @@ source flow/signal_split.tcl
 split_slow_signal_nets $::env(GORAL_REPAIR_SPLIT_SLEW_PS) $::env(GORAL_REPAIR_SPLIT_DIAMETER_UM) \
     BUFx6f_ASAP7_75t_L $::env(GORAL_REPAIR_SPLIT_MAX_DRIVE)
 repair_timing -hold -hold_margin $::env(GORAL_REPAIR_HOLD_MARGIN_PS) -setup_margin 0 -max_passes 5 -verbose
+
+# Hold endpoints that the repair left
+# In run route-18 the repair stopped at -7.3 ps (RSZ-0064) on interp_l0/history[7][12], whose clock
+# comes 105.8 ps after that of the filter row that feeds it and whose setup slack was 421 ps, and
+# sign-off read -6.4 ps at FF there and from -4.5 to -0.7 ps on four more bits of the same row.
+# Each register input still under the margin gets a chain of buffers at its pin, about 10 ps each
+# at the fast corner, where its setup slack can pay for them. The endpoints are read pin by pin:
+# on route-18's database, get_property on a hold path from find_timing_paths crashed OpenROAD after
+# the repair (a scratch session).
+proc hold_short_pins {margin_ps} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+        if {[lsearch -exact {D SI} [get_property $pin lib_pin_name]] < 0} continue
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $margin_ps} {
+            lappend pins [list $pin $slack]
+        }
+    }
+    return $pins
+}
+
+set leftover_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+    set buffered 0
+    foreach entry [hold_short_pins $::env(GORAL_REPAIR_HOLD_MARGIN_PS)] {
+        lassign $entry pin slack
+        set name [get_full_name $pin]
+        if {[get_property $pin slack_max] < 60.0} {
+            puts "route_repair: hold at $name left at $slack ps, setup slack [get_property $pin slack_max] ps"
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lassign [$inst getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set count [expr {min(6, int(ceil(($::env(GORAL_REPAIR_HOLD_MARGIN_PS) - $slack) / 10.0)))}]
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer hold_leftover_$leftover_buffers
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name $buffer \
+                -net_name ${buffer}_net -location $location
+            incr leftover_buffers
+        }
+        puts "route_repair: hold at $name, $slack ps, $count buffers"
+        incr buffered
+    }
+    if {$buffered == 0} break
+    report_worst_slack -min -digits 1
+}
+puts "route_repair: $leftover_buffers buffers for hold endpoints that the repair left"
 
 # Legalization
 # A cell that only changed its Vt keeps the outline and pin shapes of its old master. Such cells and
@@ -169,6 +227,14 @@ foreach inst [$block getInsts] {
             }
             if {[llength $nets] == 0} continue
             dict incr changes reconnected
+
+            # A pin moved to a net of the first pass, as the scan chain ends are, needs a guide.
+            foreach pin [dict keys $pins] {
+                set net_name [dict get $pins $pin]
+                if {![dict exists $pins_before $pin] || [dict get $pins_before $pin] ne $net_name} {
+                    dict lappend new_pins $net_name [$inst findITerm $pin]
+                }
+            }
         }
     } else {
         dict incr changes added

@@ -103,6 +103,19 @@ proc faster_twin {master} {
     return NULL
 }
 
+# A faster cell takes hold slack from every path through it, and no repair follows this stage, so a
+# cell on a path within the hold margin at the fast corner keeps its Vt.
+proc cell_hold_slack {cell} {
+    set slack inf
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set pin_slack [get_property $pin slack_min]
+        if {$pin_slack ne "" && $pin_slack ne "INF" && $pin_slack < $slack} {
+            set slack $pin_slack
+        }
+    }
+    return $slack
+}
+
 proc swap_round {margin_ps cells_per_path} {
     set swapped 0
     set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
@@ -125,6 +138,7 @@ proc swap_round {margin_ps cells_per_path} {
         # then returns NULL (run route-12).
         foreach entry [lsort -real -decreasing -index 0 $delays] {
             set cell [lindex $entry 1]
+            if {[cell_hold_slack $cell] < $::env(GORAL_TIMING_HOLD_MARGIN_PS)} continue
             set inst [sta::sta_to_db_inst $cell]
             set twin [faster_twin [$inst getMaster]]
             if {$twin eq "NULL"} continue

@@ -91,13 +91,14 @@ if {[llength $chains] != 16} {
     error "restitch made [llength $chains] chains, not 16"
 }
 
-# Chain heads near the clock's mean
-# A chain's first flop is a port register, and sign-off holds port registers to within 44.45 ps of
-# their clock's mean arrival. Heads from the latest leaf came up to 81 ps after it in run route-12.
-# Each chain therefore starts at the flop nearest its scan input buffer among those within the band
-# of the clock's mean, or else at the flop nearest the mean. The one hop from it into the latest leaf
-# takes a few hold buffers.
-proc head_first {flops mean band x y} {
+# Chain ends near the clock's mean
+# A chain's first and last flops are port registers, and sign-off holds port registers to within
+# 44.45 ps of their clock's mean arrival over all registers. Heads from the latest leaf came up to
+# 81 ps after it in run route-12. Each chain therefore starts at the flop nearest its scan input
+# buffer among those within the band of the mean, and ends at the one nearest its scan output
+# buffer, or else at the flops nearest the mean. The hops into and out of the chain's order take a
+# few hold buffers.
+proc nearest_in_band {flops mean band x y} {
     set best -1
     set best_distance inf
     set nearest 0
@@ -112,21 +113,28 @@ proc head_first {flops mean band x y} {
             set best_distance $distance
         }
     }
-    if {$best < 0} {
-        set best $nearest
-    }
-    return [concat [list [lindex $flops $best]] [lreplace $flops $best $best]]
+    return [expr {$best < 0 ? $nearest : $best}]
+}
+
+proc ends_in_band {flops mean band head_location tail_location} {
+    set head [nearest_in_band $flops $mean $band {*}$head_location]
+    set flops [concat [list [lindex $flops $head]] [lreplace $flops $head $head]]
+    set tail [nearest_in_band [lrange $flops 1 end] $mean $band {*}$tail_location]
+    incr tail
+    return [concat [lreplace $flops $tail $tail] [list [lindex $flops $tail]]]
 }
 
 set core_mean [mean_arrival $core_leaves]
 set ctl_mean [mean_arrival $ctl_leaves]
 for {set chain 0} {$chain < 16} {incr chain} {
-    lassign [[$block findInst scan_in_${chain}_buffer] getLocation] x y
     set mean [expr {$chain < 15 ? $core_mean : $ctl_mean}]
-    set flops [head_first [lindex $chains $chain] $mean $::env(GORAL_SCAN_HEAD_BAND_PS) $x $y]
+    set flops [ends_in_band [lindex $chains $chain] $mean $::env(GORAL_SCAN_END_BAND_PS) \
+        [[$block findInst scan_in_${chain}_buffer] getLocation] \
+        [[$block findInst scan_out_${chain}_buffer] getLocation]]
     lset chains $chain $flops
-    puts [format "Scan chain %d head: %s at %.1f ps, mean %.1f ps" $chain \
-        [[lindex $flops 0 0] getName] [lindex $flops 0 3] $mean]
+    puts [format "Scan chain %d head: %s at %.1f ps, tail: %s at %.1f ps, mean %.1f ps" $chain \
+        [[lindex $flops 0 0] getName] [lindex $flops 0 3] \
+        [[lindex $flops end 0] getName] [lindex $flops end 3] $mean]
 }
 
 # Reconnect each SI pin. A chain starts at its scan input buffer and ends at its scan output buffer,
