@@ -802,6 +802,8 @@ package bpr_model_pkg;
     int tag;
     int bank;
     int source_buffer;
+    int window_buffer;
+    int window_set;
     bit window_mismatch;
     bit offered;
   endclass
@@ -853,6 +855,7 @@ package bpr_model_pkg;
     int fill_buffer;
     int fill_tag;
     int fill_count;
+    longint fill_header_edge;
 
     // Job side
     int job_beat;
@@ -864,6 +867,9 @@ package bpr_model_pkg;
     int copied_tx [2][4];
     int copied_tb [2][4];
     int copies;
+
+    // Every hand-over since the last core reset, for directed sequences
+    bpr_expected handed_over [$];
 
     // Result side
     bpr_expected expected [$];
@@ -916,6 +922,7 @@ package bpr_model_pkg;
       next_source = 0;
       fill_in_item = 0;
       fill_count = 0;
+      fill_header_edge = 0;
       job_beat = 0;
       beat6_edge = 0;
       job = new();
@@ -923,6 +930,7 @@ package bpr_model_pkg;
       windows_released = 0;
       copies = 0;
       expected.delete();
+      handed_over.delete();
       result_beat = 0;
       results_seen = 0;
       jobs_done = 0;
@@ -1049,6 +1057,7 @@ package bpr_model_pkg;
         fill_buffer = int'(data[8]);
         fill_tag = int'(data[31:16]);
         fill_count = 0;
+        fill_header_edge = cycle;
         if (fill_kind == KIND_WINDOW || fill_kind == KIND_SOURCE)
           fill_in_item = 1;
         else
@@ -1100,33 +1109,61 @@ package bpr_model_pkg;
       end
     endfunction
 
-    // Release of both window buffers. After a descriptor that was handed over
-    // without its window_tag, the next one whose set neither full buffer holds
-    // empties both, and its beat 7 then waits for its set in the current buffer.
-    // Nothing is released while both source buffers are full and untaken,
-    // because the block of the job after this one is then in, and this one's
-    // set would have come ahead of it.
-    function bit release_due();
+    // A window buffer holds a set only while it is full, and from the edge
+    // after the one at which it became full
+    function bit window_holds(int buffer, int tag);
+      if (buffer < 0)
+        return 0;
+      return window_state[buffer] == FULL && cycle > window_full_edge[buffer] && window_tag[buffer] == tag;
+    endfunction
+
+    // After a descriptor that was handed over without its window_tag, and
+    // with no release since, a descriptor whose set neither buffer holds keeps
+    // beat 7 waiting for its set in the current buffer
+    function bit release_pending();
       // The null test stands alone, because a coverage build of the bench
       // evaluates every operand of ||
       if (previous == null)
         return 0;
       if (job_beat != 7 || windows_released || !previous.window_mismatch)
         return 0;
-      if (window_state[0] != FULL || window_state[1] != FULL || sources_waiting())
+      return !window_holds(0, job.window_tag) && !window_holds(1, job.window_tag);
+    endfunction
+
+    // A source block for the buffer after the descriptor's own counts from
+    // its first payload beat, because a window header can follow its last
+    // beat before the buffer turns full
+    function bit later_source_started();
+      return source_state[1 - next_source] == FILLING || source_state[1 - next_source] == FULL;
+    endfunction
+
+    function bit window_header_waiting();
+      return fill_in_item && fill_kind == KIND_WINDOW && fill_count == 0 && fill_buffer == current_window;
+    endfunction
+
+    // Both buffers are released for a pending descriptor once the header of a
+    // set for the current buffer waits at the fill port, because that set was
+    // sent ahead of the next job's source block. Once that block has begun,
+    // the descriptor's window_tag is wrong and nothing is released.
+    function bit release_due();
+      if (!release_pending() || current_window < 0)
         return 0;
-      return window_tag[0] != job.window_tag && window_tag[1] != job.window_tag;
+      if (window_state[0] != FULL || window_state[1] != FULL || later_source_started())
+        return 0;
+      return window_header_waiting();
     endfunction
 
     // The model does not see when the previous job stops needing the
     // interpolators. It takes the release as possible from the second edge
-    // after beat 6 (and not before both buffers are full), and as certain once
-    // the previous job's result has been offered. In between, the fill port
-    // may or may not take the first payload beat, and after the later bound
-    // fill_ready gets 16 cycles to rise.
+    // after beat 6, from the edge after the waiting header and not before both
+    // buffers are full, and as certain once the previous job's result has been
+    // offered. In between, the fill port may or may not take the first payload
+    // beat, and after the later bound fill_ready gets 16 cycles to rise.
     function longint earliest_release();
       longint earliest;
       earliest = beat6_edge + 2;
+      if (fill_header_edge + 1 > earliest)
+        earliest = fill_header_edge + 1;
       for (int buffer = 0; buffer < 2; buffer++)
         if (window_full_edge[buffer] > earliest)
           earliest = window_full_edge[buffer];
@@ -1136,7 +1173,6 @@ package bpr_model_pkg;
     function void release_windows(int slack);
       for (int buffer = 0; buffer < 2; buffer++) begin
         window_state[buffer] = EMPTY;
-        window_tag[buffer] = -1;
         window_open_edge[buffer] = cycle + 1;
         window_slack[buffer] = slack;
       end
@@ -1180,7 +1216,7 @@ package bpr_model_pkg;
         return window_usable(0) || window_usable(1);
       if (window_tag[current_window] == job.window_tag && window_usable(current_window))
         return 1;
-      return window_usable(1 - current_window) && !release_due();
+      return window_usable(1 - current_window) && !release_pending();
     endfunction
 
     function bit window_present();
@@ -1192,8 +1228,8 @@ package bpr_model_pkg;
     endfunction
 
     function string handover_reason();
-      if (release_due())
-        return $sformatf("both window buffers are to be released for window set %0d (tags %0d %0d)",
+      if (window_usable(0) && window_usable(1) && release_pending())
+        return $sformatf("window set %0d waits for a release of both window buffers or for two untaken source blocks (tags %0d %0d)",
                          job.window_tag, window_tag[0], window_tag[1]);
       if (!window_present())
         return $sformatf("window set %0d is not present (current buffer %0d, buffer states %s %s, tags %0d %0d, usable from cycles %0d %0d, source buffers %s %s)",
@@ -1255,8 +1291,9 @@ package bpr_model_pkg;
       end
 
       // Hand-over at beat 7. A job moves to the other buffer only when that
-      // buffer is full with its window_tag. On any other mismatch it stays on
-      // the current buffer and gets WINDOW_TAG, and nothing is released.
+      // buffer holds its window_tag. On any other mismatch it stays on the
+      // current buffer and gets WINDOW_TAG, and nothing is released. A buffer
+      // that is empty or filling holds no set, whatever tag it last held.
       // The buffer left behind is emptied at the edge after the hand-over.
       // After a core reset, a job handed over with neither window buffer full
       // is taken to leave both as they are and to get WINDOW_TAG.
@@ -1271,24 +1308,22 @@ package bpr_model_pkg;
             current_window = window_state[0] == FULL ? 0 : 1;
             window_swaps++;
           end
-        end else if (window_tag[current_window] != job.window_tag && window_state[1 - current_window] == FULL
-                     && window_tag[1 - current_window] == job.window_tag) begin
+        end else if (!window_holds(current_window, job.window_tag) && window_holds(1 - current_window, job.window_tag)) begin
           window_state[current_window] = EMPTY;
-          window_tag[current_window] = -1;
           window_open_edge[current_window] = cycle + 2;
           window_slack[current_window] = 0;
           current_window = 1 - current_window;
           window_swaps++;
         end
-        window_match = 0;
-        if (current_window >= 0)
-          window_match = window_tag[current_window] == job.window_tag;
+        window_match = window_holds(current_window, job.window_tag);
         source_match = source_tag[next_source] == job.source_tag;
 
         item = new();
         item.tag = job.tag;
         item.bank = job.bank;
         item.source_buffer = next_source;
+        item.window_buffer = current_window;
+        item.window_set = current_window >= 0 && window_state[current_window] == FULL ? window_tag[current_window] : -1;
         item.matched = 0;
         item.window_mismatch = !window_match;
         item.offered = 0;
@@ -1296,6 +1331,7 @@ package bpr_model_pkg;
         for (int copy = 0; copy < copies; copy++)
           item.outcome.push_back(predict(copied_valid[copy], copy, window_match, source_match, next_source));
         expected.push_back(item);
+        handed_over.push_back(item);
         previous = item;
         windows_released = 0;
         next_source = 1 - next_source;

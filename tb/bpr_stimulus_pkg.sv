@@ -206,6 +206,9 @@ package bpr_stimulus_pkg;
 
   localparam int TILE_KINDS = 16;
 
+  // A window set's tag must differ from the tags of this many sets before it
+  localparam int TAG_HISTORY = 2;
+
   // Source blocks and descriptors around one window set
   class bpr_job_maker;
     bpr_random random;
@@ -447,6 +450,11 @@ package bpr_stimulus_pkg;
     int next_source_tag;
     int next_job_tag;
     int jobs_sent;
+    bpr_source_block last_source;
+
+    // Sender duties: tags of the latest window sets, and the first fault
+    int window_history [$];
+    string sender_fault;
 
     function new(bpr_random generator);
       random = generator;
@@ -457,6 +465,7 @@ package bpr_stimulus_pkg;
       next_source_tag = 'h0800;
       next_job_tag = 0;
       jobs_sent = 0;
+      sender_fault = "";
     endfunction
 
     // The senders restart at headers and alternate buffers from 0 again
@@ -466,6 +475,14 @@ package bpr_stimulus_pkg;
       next_window_buffer = 0;
       next_source_buffer = 0;
       jobs_sent = 0;
+      window_history.delete();
+    endfunction
+
+    function bit window_tag_allowed(int tag);
+      foreach (window_history[index])
+        if (window_history[index] == tag)
+          return 0;
+      return 1;
     endfunction
 
     // Fill items, in the order that the jobs use them
@@ -478,6 +495,11 @@ package bpr_stimulus_pkg;
     endfunction
 
     function void queue_window(bpr_window_set window);
+      if (!window_tag_allowed(window.tag) && sender_fault == "")
+        sender_fault = $sformatf("window set tag %0d repeats a tag of the %0d sets before it", window.tag, TAG_HISTORY);
+      window_history.push_back(window.tag);
+      if (window_history.size() > TAG_HISTORY)
+        void'(window_history.pop_front());
       fill_queue.push_back(window.header(next_window_buffer));
       for (int beat = 0; beat < 16 * window.size; beat++)
         fill_queue.push_back(window.payload(beat));
@@ -532,6 +554,7 @@ package bpr_stimulus_pkg;
       maker.job.bank = bank;
       maker.make_source(block, 3);
       job = maker.take();
+      last_source = block;
       if (queue_now) begin
         queue_source(block);
         queue_job(job);
@@ -547,6 +570,7 @@ package bpr_stimulus_pkg;
       for (int y = 0; y < block.size; y++)
         for (int x = 0; x < block.size; x++)
           block.sample[y][x] = 8'(random.range(0, 255));
+      last_source = block;
       queue_source(block);
       queue_job(job);
     endfunction

@@ -346,7 +346,8 @@ module goral_bpr_tb;
       if (port.fill_first_payload_blocked()) begin
         payload_wait = 0;
         if (fill_ready)
-          fail($sformatf("fill_ready is 1 for the first payload beat while buffer %0d is not empty", port.fill_buffer));
+          fail($sformatf("fill_ready is 1 for the first payload beat while buffer %0d is not empty (window buffers %s %s with tags %0d %0d, no release of both possible yet)",
+                         port.fill_buffer, port.window_state[0].name(), port.window_state[1].name(), port.window_tag[0], port.window_tag[1]));
       end else if (port.fill_first_payload_free()) begin
         payload_wait = 0;
       end else if (port.fill_first_payload_waiting()) begin
@@ -624,6 +625,8 @@ module goral_bpr_tb;
       core_edge();
       if (clk_ctl)
         ctl_edge();
+      if (traffic.sender_fault != "")
+        fail({"sender duty broken by the bench: ", traffic.sender_fault});
       if (cycle > cycle_limit)
         fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
       if (core_started && !core_quiet && cycle - last_progress > 20000)
@@ -1667,6 +1670,17 @@ module goral_bpr_tb;
     stray_tag_later_jobs("stray tag, later jobs on A", KIND_JOB, STATUS_WINDOW_TAG);
     stray_tag_later_jobs("stray tag, later jobs on A, FORMAT", 'h4B, STATUS_FORMAT);
     stray_tag_two_in_a_row("stray tag, two in a row, S4 in");
+
+    // Two stray tags in a row with both sets in, and sets after both
+    stray_pair_on_sets("stray pair meant for A", 0, KIND_JOB, KIND_JOB);
+    stray_pair_on_sets("stray pair meant for A, J2 FORMAT", 0, 'h4B, KIND_JOB);
+    stray_pair_on_sets("stray pair meant for A, J3 FORMAT", 0, KIND_JOB, 'h4B);
+    stray_pair_on_new_sets("stray pair on B and C, J4 on D", 1);
+    stray_pair_on_new_sets("stray pair on B and C, J4 on C", 0);
+    tag_rule_two_sets_back("tag rule, set C after a stray tag on B");
+    stray_pair_on_sets("stray pair meant for B", 1, KIND_JOB, KIND_JOB);
+    stray_pair_on_sets("stray pair meant for B, J2 FORMAT", 1, 'h4B, KIND_JOB);
+    stray_pair_on_sets("stray pair meant for B, J3 FORMAT", 1, KIND_JOB, 'h4B);
   endtask
 
   // Directed sequences wait with a watchdog of their own, so that a hang
@@ -1995,6 +2009,247 @@ module goral_bpr_tb;
     sequence_name = "";
   endtask
 
+  // One job on a given set and block, with its bank's entries as they stand
+  function automatic bpr_result evaluate_on(bpr_window_data window, bpr_source_data block, bpr_descriptor job);
+    bpr_model check;
+    check = new();
+    check.window = window;
+    check.source = block;
+    for (int entry = 0; entry < 4; entry++) begin
+      check.tx[entry] = port.table_tx[job.bank][entry];
+      check.tb[entry] = port.table_tb[job.bank][entry];
+    end
+    return check.evaluate(job.copy(), 1, 1, 1);
+  endfunction
+
+  // Status of one hand-over since the core reset and, for OK, the set that
+  // the model evaluated it on. The result on that set must differ from the
+  // result on every other set of the sequence, or the check could not tell
+  // them apart.
+  function automatic void require_handover(string name, int index, int code, bpr_descriptor job, bpr_source_block block,
+                                           bpr_window_set meant, bpr_window_set sets [$]);
+    bpr_expected item;
+    bpr_result truth;
+    if (port.handed_over.size() <= index) begin
+      fail($sformatf("%s: J%0d was not handed over", name, index + 1));
+      return;
+    end
+    item = port.handed_over[index];
+    require(item.tag == job.tag, $sformatf("%s: hand-over %0d is tag %0d, J%0d is tag %0d", name, index + 1, item.tag, index + 1, job.tag));
+    require(item.outcome[0].status == code,
+            $sformatf("%s: J%0d (tag %0d) is expected with status %0d, the model gives status %0d on buffer %0d holding set %0d",
+                      name, index + 1, job.tag, code, item.outcome[0].status, item.window_buffer, item.window_set));
+    if (code != STATUS_OK)
+      return;
+    truth = evaluate_on(meant, block, job);
+    require(item.window_set == meant.tag && item.outcome[0].beat[0] === truth.beat[0] && item.outcome[0].beat[1] === truth.beat[1],
+            $sformatf("%s: J%0d (tag %0d) is meant for set %0d, the model evaluates it on buffer %0d holding set %0d",
+                      name, index + 1, job.tag, meant.tag, item.window_buffer, item.window_set));
+    foreach (sets[other]) begin
+      bpr_result result;
+      if (sets[other] == meant)
+        continue;
+      result = evaluate_on(sets[other], block, job);
+      require(result.beat[0] !== truth.beat[0] || result.beat[1] !== truth.beat[1],
+              $sformatf("%s: J%0d gives the same result on sets %0d and %0d", name, index + 1, meant.tag, sets[other].tag));
+    end
+  endfunction
+
+  function automatic int stray_code(int kind);
+    return kind == KIND_JOB ? STATUS_WINDOW_TAG : STATUS_FORMAT;
+  endfunction
+
+  // J2 and J3, both meant for set A (or B), carry window_tags that no set
+  // carries, with A and B full. J2 gets its status on buffer 0. Beat 7 of J3
+  // then waits, and because S4 of the next job comes in ahead of any set for
+  // buffer 0, J3 gets its status too and nothing is released. The jobs after
+  // them run on A, B and C as the sender meant.
+  task automatic stray_pair_on_sets(string name, bit meant_b, int kind2, int kind3);
+    bpr_window_set set_a;
+    bpr_window_set set_b;
+    bpr_window_set set_c;
+    bpr_window_set meant;
+    bpr_window_set sets [$];
+    bpr_descriptor jobs [6];
+    bpr_source_block blocks [6];
+    bpr_window_set targets [6];
+    int codes [6];
+    int count;
+    int base;
+    int releases;
+
+    sequence_name = name;
+    core_reset(4);
+    base = port.handovers;
+    releases = port.window_releases;
+
+    // A, S1 and J1, then B for later jobs
+    set_a = traffic.new_window();
+    traffic.queue_window(set_a);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 0, jobs[0]);
+    blocks[0] = traffic.last_source;
+    targets[0] = set_a;
+    codes[0] = STATUS_OK;
+    set_b = traffic.new_window();
+    traffic.queue_window(set_b);
+
+    // S2 and J2, S3 and J3 with tags that no set carries
+    meant = meant_b ? set_b : set_a;
+    traffic.standard_job(meant, 8, 8, 0, 0, 1, jobs[1], 0);
+    jobs[1].kind = kind2;
+    jobs[1].window_tag = 'h7770;
+    traffic.queue_job_with_source(jobs[1]);
+    codes[1] = stray_code(kind2);
+    traffic.standard_job(meant, 8, 8, 0, 0, 2, jobs[2], 0);
+    jobs[2].kind = kind3;
+    jobs[2].window_tag = 'h777A;
+    traffic.queue_job_with_source(jobs[2]);
+    codes[2] = stray_code(kind3);
+
+    // Later jobs: J4 on A and J5 on B, or J4 on B, then set C and one job on it
+    if (!meant_b) begin
+      traffic.standard_job(set_a, 16, 8, 0, 0, 3, jobs[3]);
+      blocks[3] = traffic.last_source;
+      targets[3] = set_a;
+      traffic.standard_job(set_b, 8, 16, 0, 0, 4, jobs[4]);
+      blocks[4] = traffic.last_source;
+      targets[4] = set_b;
+      count = 6;
+    end else begin
+      traffic.standard_job(set_b, 16, 8, 0, 0, 3, jobs[3]);
+      blocks[3] = traffic.last_source;
+      targets[3] = set_b;
+      count = 5;
+    end
+    set_c = traffic.new_window();
+    traffic.queue_window(set_c);
+    traffic.standard_job(set_c, 8, 8, 0, 0, 5, jobs[count - 1]);
+    blocks[count - 1] = traffic.last_source;
+    targets[count - 1] = set_c;
+    for (int index = 3; index < count; index++)
+      codes[index] = STATUS_OK;
+
+    wait_sequence(name, base + count, 1, 20000);
+    sets = '{set_a, set_b, set_c};
+    for (int index = 0; index < count; index++)
+      require_handover(name, index, codes[index], jobs[index], blocks[index], targets[index], sets);
+    require(port.window_releases == releases, $sformatf("%s: the model released both window buffers", name));
+    check_counters();
+    sequence_name = "";
+  endtask
+
+  // J2, the only descriptor meant for B, and J3, the only one meant for C,
+  // both carry window_tags that no set carries. Set C waits at the fill port
+  // for buffer 0 while J3 waits, so both buffers are released and C goes in.
+  // J4 then runs on D, which follows in buffer 1, or on C.
+  task automatic stray_pair_on_new_sets(string name, bit on_d);
+    bpr_window_set set_a;
+    bpr_window_set set_b;
+    bpr_window_set set_c;
+    bpr_window_set set_d;
+    bpr_window_set sets [$];
+    bpr_descriptor jobs [4];
+    bpr_source_block blocks [4];
+    int base;
+    int releases;
+
+    sequence_name = name;
+    core_reset(4);
+    base = port.handovers;
+    releases = port.window_releases;
+
+    set_a = traffic.new_window();
+    traffic.queue_window(set_a);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 0, jobs[0]);
+    blocks[0] = traffic.last_source;
+    set_b = traffic.new_window();
+    traffic.queue_window(set_b);
+    traffic.standard_job(set_b, 8, 8, 0, 0, 1, jobs[1], 0);
+    jobs[1].window_tag = 'h7777;
+    traffic.queue_job_with_source(jobs[1]);
+    set_c = traffic.new_window();
+    traffic.queue_window(set_c);
+    traffic.standard_job(set_c, 8, 8, 0, 0, 2, jobs[2], 0);
+    jobs[2].window_tag = 'h7778;
+    traffic.queue_job_with_source(jobs[2]);
+    set_d = traffic.new_window();
+    if (on_d) begin
+      traffic.queue_window(set_d);
+      traffic.standard_job(set_d, 16, 16, 0, 0, 3, jobs[3]);
+    end else
+      traffic.standard_job(set_c, 16, 16, 0, 0, 3, jobs[3]);
+    blocks[3] = traffic.last_source;
+
+    wait_sequence(name, base + 4, 1, 20000);
+    sets = '{set_a, set_b, set_c, set_d};
+    require_handover(name, 0, STATUS_OK, jobs[0], blocks[0], set_a, sets);
+    require_handover(name, 1, STATUS_WINDOW_TAG, jobs[1], blocks[1], set_b, sets);
+    require_handover(name, 2, STATUS_WINDOW_TAG, jobs[2], blocks[2], set_c, sets);
+    require_handover(name, 3, STATUS_OK, jobs[3], blocks[3], on_d ? set_d : set_c, sets);
+    require(port.window_releases == releases + 1,
+            $sformatf("%s: the model released both window buffers %0d times, expected once", name, port.window_releases - releases));
+    check_counters();
+    sequence_name = "";
+  endtask
+
+  // Sets A and B carry tags 2 and 3, and J2, the only descriptor meant for B,
+  // carries a tag that no set carries. Set C may then not carry tag 2: after
+  // the release of both buffers for J3, a descriptor naming tag 2 could be
+  // handed over on A in buffer 0. The sender check must refuse the tag, and
+  // C goes in with the first tag that it allows.
+  task automatic tag_rule_two_sets_back(string name);
+    bpr_window_set set_a;
+    bpr_window_set set_b;
+    bpr_window_set set_c;
+    bpr_window_set sets [$];
+    bpr_descriptor jobs [4];
+    bpr_source_block blocks [4];
+    int tag;
+    int base;
+    int releases;
+
+    sequence_name = name;
+    core_reset(4);
+    base = port.handovers;
+    releases = port.window_releases;
+
+    set_a = new(2);
+    set_a.texture(stimulus_random);
+    traffic.queue_window(set_a);
+    traffic.standard_job(set_a, 8, 8, 0, 0, 0, jobs[0]);
+    blocks[0] = traffic.last_source;
+    set_b = new(3);
+    set_b.texture(stimulus_random);
+    traffic.queue_window(set_b);
+    traffic.standard_job(set_b, 8, 8, 0, 0, 1, jobs[1], 0);
+    jobs[1].window_tag = 'h7777;
+    traffic.queue_job_with_source(jobs[1]);
+
+    require(!traffic.window_tag_allowed(set_a.tag),
+            $sformatf("%s: the sender check allows set C to carry tag %0d, the tag of set A two sets before it", name, set_a.tag));
+    tag = set_a.tag;
+    while (!traffic.window_tag_allowed(tag))
+      tag++;
+    set_c = new(tag);
+    set_c.texture(stimulus_random);
+    traffic.queue_window(set_c);
+    traffic.standard_job(set_c, 8, 8, 0, 0, 2, jobs[2]);
+    blocks[2] = traffic.last_source;
+    traffic.standard_job(set_c, 16, 8, 0, 0, 3, jobs[3]);
+    blocks[3] = traffic.last_source;
+
+    wait_sequence(name, base + 4, 1, 20000);
+    sets = '{set_a, set_b, set_c};
+    require_handover(name, 0, STATUS_OK, jobs[0], blocks[0], set_a, sets);
+    require_handover(name, 1, STATUS_WINDOW_TAG, jobs[1], blocks[1], set_b, sets);
+    require_handover(name, 2, STATUS_OK, jobs[2], blocks[2], set_c, sets);
+    require_handover(name, 3, STATUS_OK, jobs[3], blocks[3], set_c, sets);
+    require(port.window_releases == releases + 1,
+            $sformatf("%s: the model released both window buffers %0d times, expected once", name, port.window_releases - releases));
+    check_counters();
+    sequence_name = "";
+  endtask
+
   // Random mix: shapes, faults, gaps on every port, register traffic beside it
   task automatic run_mixed();
     int jobs;
@@ -2002,6 +2257,7 @@ module goral_bpr_tb;
     int sizes [4];
     int rejected [5];
     bit stray;
+    int stray_pairs;
     sizes = '{8, 16, 24, 32};
     rejected = '{0, 4, 12, 33, 63};
     if (!$value$plusargs("jobs=%d", jobs))
@@ -2019,6 +2275,7 @@ module goral_bpr_tb;
 
     sent = 0;
     stray = 0;
+    stray_pairs = 0;
     while (sent < jobs) begin
       bpr_window_set window;
       int group;
@@ -2032,25 +2289,28 @@ module goral_bpr_tb;
         int fault;
         bit follows_stray;
         fault = stimulus_random.chance(25) ? stimulus_random.range(0, 4) : -1;
+        follows_stray = stray;
+        if (stimulus_random.chance(follows_stray ? 50 : 8))
+          fault = 3;
         traffic.standard_job(window, sizes[stimulus_random.range(0, 2)], sizes[stimulus_random.chance(80) ? stimulus_random.range(0, 1) : 3],
                              0, 20, stimulus_random.range(0, 7), job, fault < 0);
         sent++;
-        follows_stray = stray;
         stray = 0;
         if (fault < 0)
           continue;
-        // Stray window_tags never go on two descriptors in a row, because the
-        // second can release both window buffers and a later job on either
-        // set would wait for a set that never comes. The last descriptor gets
-        // one only if it opens a set, because on a set that is already current
-        // its beat 7 would wait for a set or source block that never comes.
+        // The last descriptor gets a stray window_tag only if it opens a set
+        // and follows no stray one. On a set that is already current, or after
+        // a stray tag, its beat 7 would wait for a set or a source block that
+        // never comes.
         case (fault)
           0: job.kind = stimulus_random.range(0, 255) & 'hBF;
           1: job.width = rejected[stimulus_random.range(0, 4)];
           2: job.source_tag = job.source_tag ^ 'h4000;
-          3: if (!follows_stray && (member == 0 || sent < jobs)) begin
+          3: if (sent < jobs || member == 0 && !follows_stray) begin
                job.window_tag = job.window_tag ^ 'h2000;
                stray = 1;
+               if (follows_stray)
+                 stray_pairs++;
              end
           4: job.bank = 7;
           default: ;
@@ -2074,6 +2334,7 @@ module goral_bpr_tb;
       wait_core(stimulus_random.range(0, 300));
     end
     wait_results(jobs);
+    $display("bench: %0d descriptors with a stray window_tag right after another", stray_pairs);
     fill_gap_percent = 0;
     job_gap_percent = 0;
     res_ready_percent = 100;
