@@ -3,7 +3,7 @@ goral-bpr design review
 
 The plan was reviewed before any design work. The reviewers had only the requirements and the plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show with a failing case. The plan was then changed as listed below, and the specification describes the changed design. Findings R11 to R15 come from a second reading of the changed plan. A later change to the architecture gets the same review.
 
-The bench runs named in the last column pass at commit ``8e5c474``, with the hand-over repairs of ``cb07da3`` and ``2aa8a37`` (``signoff run --only bench,mutants,coverage``), as they passed at the RTL freeze (commit ``d7b6946``) and in the whole sign-off runs of runs route-12 and route-14. The placement runs are recorded under ``runs/``. The sign-off runs of route-12 and route-14, both before ``cb07da3``, also cover R8 and R9. In route-14 the static drop at SS with the feed points was 1.09% on VDD and 1.81% on VSS, and the mean insertion delays at SS were 692.6 ps for ``core`` and 684.8 ps for ``ctl``. The hold buffers on crossing paths were not counted separately in those runs.
+The bench runs named in the last column pass at commit ``d79895a``, with the hand-over repairs of ``cb07da3``, ``2aa8a37`` and ``1e6898d`` (``signoff run --only bench,mutants,coverage``), as they passed at the RTL freeze (commit ``d7b6946``) and in the whole sign-off runs of runs route-12 and route-14. The placement runs are recorded under ``runs/``. The sign-off runs of route-12 and route-14, both before ``cb07da3``, also cover R8 and R9. In route-14 the static drop at SS with the feed points was 1.09% on VDD and 1.81% on VSS, and the mean insertion delays at SS were 692.6 ps for ``core`` and 684.8 ps for ``ctl``. The hold buffers on crossing paths were not counted separately in those runs.
 
 .. list-table::
    :header-rows: 1

@@ -311,6 +311,16 @@ sources.VDD = [
     ["M7", 334.260, 187.500],
     ["M7", 334.260, 212.500],
     ["M7", 334.260, 237.500],
+    ["M7", 345.060, 12.500],
+    ["M7", 345.060, 37.500],
+    ["M7", 345.060, 62.500],
+    ["M7", 345.060, 87.500],
+    ["M7", 345.060, 112.500],
+    ["M7", 345.060, 137.500],
+    ["M7", 345.060, 162.500],
+    ["M7", 345.060, 187.500],
+    ["M7", 345.060, 212.500],
+    ["M7", 345.060, 237.500],
 ]
 sources.VSS = [
     ["M7", 4.860, 25.000],
