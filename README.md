@@ -15,7 +15,7 @@ The picture is the final database of run route-18 (window SRAM columns in grey, 
 
 The third, `gatesim`, failed one of 24 runs (the mixed run of seed 3) on the final netlist alone. The bench drove the port inputs with nonblocking writes at the clock edge, which a zero-delay simulation of a netlist with a clock tree lets the registers take at that same edge. Since `0c1ddb2` the bench drives them 50 ps after the edge, and a `signoff run --only gatesim` with it on route-18's database passed all 24 runs. Of the project's own checks, `check-plan`, `check-cells`, `scan-shift` and `latency` passed, and `reset-x` failed to build, because Icarus does not accept a signal used before its declaration, as `bpr_job` then did. Commit `cc7aa0e` moves that assignment below the declaration, `make reset-x` passes, and a scratch `signoff run --only rtl` proved route-18's final netlist equal to the reordered RTL (7 of 7 items, 15,488 of 15,648 registers and all SRAM inputs proved, no difference in its random runs). A scratch synthesis of the reordered RTL does not give the same netlist file, so the next `make` builds every stage again. The whole sign-off has not run since these two commits.
 
-Commits `1e6898d` to `a5d8269` form the next change set, which is not laid out yet: the job intake releases both window buffers only for a set that waits at the fill port ahead of the next job's source block, so that two descriptors in a row with wrong window tags cost only their two results, and a buffer that is not full holds no tag (interface specification, sections Buffers and Job flow control and hand-over). A window set's tag must now differ from those of the two sets before it. The bench adds those sequences and stray tags on consecutive descriptors, and `signoff run --only bench,mutants,coverage` passed at `d79895a` (bench 16 of 16, mutants 30 of 30 and 20 of 20, coverage 98.96% of lines and 98.22% of branches). The flow judges the scan chain ends again on the extracted route, buffers the hold endpoints that the repair stage's `repair_timing` leaves, and keeps the Vt of cells on short hold paths in the setup stage. Run route-19, the layout of this change set, has not finished, so every figure below is still route-18's.
+Commits `1e6898d` to `a5d8269` form the next change set, which is not laid out yet: the job intake releases both window buffers only for a set that waits at the fill port ahead of the next job's source block, so that two descriptors in a row with wrong window tags cost only their two results, and a buffer that is not full holds no tag (interface specification, sections Buffers and Job flow control and hand-over). A window set's tag must now differ from those of the two sets before it. The bench adds those sequences and stray tags on consecutive descriptors, and `signoff run --only bench,mutants,coverage` passed at `d79895a` (bench 16 of 16, mutants 30 of 30 and 20 of 20, coverage 98.96% of lines and 98.22% of branches). The flow judges the scan chain ends again on the extracted route, buffers the hold endpoints that the repair stage's `repair_timing` leaves, and keeps the Vt of cells on short hold paths in the setup stage. Run route-19, the layout of this change set, routed with no overflow and no router marker, and its repair stage moved six scan chain ends and ended its repairs at +12.0 ps of setup and +10.0 ps of hold on estimates, but the stage's second router pass stopped in its third marker step with `vector<bool>::_M_fill_insert`, whose cause is not known. The run has not reached sign-off at this commit, so every figure below is still route-18's.
 
 Run route-18 laid out the change set after route-17 from synthesis on: the job intake's hand-over (`2aa8a37`), the sequencer's last-row register (`48f3eff`) and the clock-tree step for late port clock gates (`8e5c474`). Route-17's layout, which gave SIGNOFF PASS at `b2c7724`, is of the RTL before them. The B-stepping revision has not started, so the job as a whole is not done.
 
