@@ -438,3 +438,30 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 0 router markers, ``routing`` and ``drc`` passed
      - 22,896.7
+   * - route-19, first attempt
+     - uncommitted (the release of ``1e6898d`` without its source-block term, the stitch's chain ends judged against the data port registers' mean)
+     - synthesis to global routing, stopped there: the stitch's mean was not the one that sign-off's port skew counts from
+     - +11.1 (tree)
+     -
+     - +20.0 (tree)
+     -
+     -
+     -
+   * - route-19, second attempt
+     - uncommitted (the same RTL, the stitch against all core flops)
+     - clock tree again, stopped in global routing when the bench found the one-cycle race in the release of both window buffers
+     - +11.1 (tree)
+     -
+     - +20.0 (tree)
+     -
+     -
+     -
+   * - route-19
+     - ``a5d8269``
+     - synthesis to the repair stage: global routing and detailed routing clean, the repair stage's repairs done (six scan chain ends moved, five buffers for hold endpoints left by repair), its router pass stopped twice in the third marker step (``vector<bool>::_M_fill_insert``); no setup stage, GDS or sign-off
+     - +12.0 (repair stage, estimates)
+     - 0
+     - +10.0 (repair stage, estimates)
+     - 0
+     - 65 router markers at the stop
+     -

@@ -15,7 +15,9 @@ The picture is the final database of run route-18 (window SRAM columns in grey, 
 
 The third, `gatesim`, failed one of 24 runs (the mixed run of seed 3) on the final netlist alone. The bench drove the port inputs with nonblocking writes at the clock edge, which a zero-delay simulation of a netlist with a clock tree lets the registers take at that same edge. Since `0c1ddb2` the bench drives them 50 ps after the edge, and a `signoff run --only gatesim` with it on route-18's database passed all 24 runs. Of the project's own checks, `check-plan`, `check-cells`, `scan-shift` and `latency` passed, and `reset-x` failed to build, because Icarus does not accept a signal used before its declaration, as `bpr_job` then did. Commit `cc7aa0e` moves that assignment below the declaration, `make reset-x` passes, and a scratch `signoff run --only rtl` proved route-18's final netlist equal to the reordered RTL (7 of 7 items, 15,488 of 15,648 registers and all SRAM inputs proved, no difference in its random runs). A scratch synthesis of the reordered RTL does not give the same netlist file, so the next `make` builds every stage again. The whole sign-off has not run since these two commits.
 
-Commits `1e6898d` to `a5d8269` form the next change set, which is not laid out yet: the job intake releases both window buffers only for a set that waits at the fill port ahead of the next job's source block, so that two descriptors in a row with wrong window tags cost only their two results, and a buffer that is not full holds no tag (interface specification, sections Buffers and Job flow control and hand-over). A window set's tag must now differ from those of the two sets before it. The bench adds those sequences and stray tags on consecutive descriptors, and `signoff run --only bench,mutants,coverage` passed at `d79895a` (bench 16 of 16, mutants 30 of 30 and 20 of 20, coverage 98.96% of lines and 98.22% of branches). The flow judges the scan chain ends again on the extracted route, buffers the hold endpoints that the repair stage's `repair_timing` leaves, and keeps the Vt of cells on short hold paths in the setup stage. Run route-19, the layout of this change set, routed with no overflow and no router marker, and its repair stage moved six scan chain ends and ended its repairs at +12.0 ps of setup and +10.0 ps of hold on estimates, but the stage's second router pass stopped in its third marker step with `vector<bool>::_M_fill_insert`, whose cause is not known. The run has not reached sign-off at this commit, so every figure below is still route-18's.
+Commits `1e6898d` to `a5d8269` form the next change set, whose layout has not reached sign-off. The job intake releases both window buffers only for a set that waits at the fill port ahead of the next job's source block, so that two descriptors in a row with wrong window tags cost only their two results, and a buffer that is not full holds no tag (interface specification, sections Buffers and Job flow control and hand-over). A window set's tag must now differ from those of the two sets before it. The bench adds those sequences and stray tags on consecutive descriptors, and `signoff run --only bench,mutants,coverage` passed at `d79895a` (bench 16 of 16, mutants 30 of 30 and 20 of 20, coverage 98.96% of lines and 98.22% of branches). The flow judges the scan chain ends again on the extracted route, buffers the hold endpoints that the repair stage's `repair_timing` leaves, and keeps the Vt of cells on short hold paths in the setup stage.
+
+Run route-19 laid out this change set from synthesis on. Global and detailed routing came out clean, and the repair stage moved six scan chain ends and ended its repairs at +12.0 ps of setup and +10.0 ps of hold on the flow's estimates, but its router pass stopped in the third marker step with `vector<bool>::_M_fill_insert`, and stopped at the same point again when taken up from the stage's own database at another thread count (`runs/route-19.rst`). The setup stage, the GDS and the whole sign-off of this change set have not run, so every figure below is still route-18's, and so are the two rows of `signoff/pending`.
 
 Run route-18 laid out the change set after route-17 from synthesis on: the job intake's hand-over (`2aa8a37`), the sequencer's last-row register (`48f3eff`) and the clock-tree step for late port clock gates (`8e5c474`). Route-17's layout, which gave SIGNOFF PASS at `b2c7724`, is of the RTL before them. The B-stepping revision has not started, so the job as a whole is not done.
 
@@ -62,7 +64,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route-global`, `route` | the flow's stages into `build/` |
-| `make route-repair` | slew and hold repair on the extracted route, a split of slow signal nets, router steps until no marker is left, and fill |
+| `make route-repair` | the scan chain ends judged again, then slew and hold repair on the extracted route, a split of slow signal nets, router steps until no marker is left, and fill |
 | `make route-timing` | clock-pin slew at the typical corner and setup on the extracted route, by Vt swaps alone, which keep every wire |
 | `make finish` | the final database and the GDS |
 | `make signoff` | every stage to GDS, the whole `signoff run` in both modes into `build/signoff/full`, then the project's own checks |
@@ -71,7 +73,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. The project's own checks are `check-plan` (utilization, the outline, keep-outs, pin sides and the north pin order, macro columns and orientation, scan chains, routing layers and feed points, on the placed database), `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each has a `-fault` target that builds a bad input and expects the check to fail.
 
-Run route-12 was the first `make signoff` from a clean checkout, and later runs went on from the stamps of a build folder. Run route-16 rebuilt every stage from an empty one. Run route-18 rebuilt every stage from synthesis on in route-16's folder, because the RTL changed, and its stages up to the repair stage were taken over by `make adopt` as built from the current inputs, once after a comment in `flow/synth.tcl` changed and once after the repair stage ran outside the Makefile's loop (`runs/route-18.rst`). `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
+Run route-12 was the first `make signoff` from a clean checkout, and later runs went on from the stamps of a build folder. Run route-19 built every stage from synthesis to the repair stage in route-18's folder, and its repair stage was taken up once outside the Makefile from its own database (`runs/route-19.rst`). Run route-16 rebuilt every stage from an empty one. Run route-18 rebuilt every stage from synthesis on in route-16's folder, because the RTL changed, and its stages up to the repair stage were taken over by `make adopt` as built from the current inputs, once after a comment in `flow/synth.tcl` changed and once after the repair stage ran outside the Makefile's loop (`runs/route-18.rst`). `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 ## Layout
 
@@ -88,14 +90,15 @@ Run route-12 was the first `make signoff` from a clean checkout, and later runs 
 
 ## Open items
 
-- Hold at FF and port skew, the two rows of `signoff/pending` (Status). Both want a scripted ECO stage on the routed database: hold buffers on the 8 endpoints into `interp_l0/history`, and a scan chain 3 that starts at a flop near the core mean after routing.
-- The whole sign-off has not run since the bench's drive timing (`0c1ddb2`) and the declaration order in `bpr_job` (`cc7aa0e`). `gatesim` with the new bench passed on route-18's database in an `--only` run, and `rtl` proved route-18's final netlist equal to the reordered RTL in an `--only` run, but the build folder's stamps make the next `make signoff` build every stage again from synthesis.
+- Hold at FF and port skew, the two rows of `signoff/pending` (Status), from route-18. The repair stage's new steps (`5100bcf`) are the second attempt at both, and route-19 stopped before sign-off could judge them.
+- Route-19's repair stage stops in the router's third marker step with `vector<bool>::_M_fill_insert`, from the same database at twelve and eleven threads, with 65 markers left. The cause is not known. The stage's database before its router pass is kept in the build folder, not in the repository.
+- No layout of the current RTL (`1e6898d`) has been signed off, and the whole sign-off has not run since route-18 (`8e5c474`).
 - The `rtl` check rests on its 64 random runs of 20,000 cycles, not on a proof, for 169 compare points (filter row bits, Hadamard row coefficients, high cost bits of the decision unit).
 - The clock-tree step for late port clock gates (`8e5c474`) changed nothing in route-18, where no port gate was late. It was seen to work only on the tree of route-18's first attempt, in a scratch session. The tree's latest leaves, under the fill unit's window-data gate, reached 923.5 ps at SS on placement estimates against a balance target of 788.8 ps.
 - The repair stage's second attempt in route-18 stopped with a Tcl error (Invalid method) after its repairs, and the third went through, so the cause is not known (`runs/route-18.rst`).
 - Size. Synthesis gives 144,783 cells (136,322 logic cells by sign-off's `size` check) against about 50,000 planned (route-18; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
-- Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, and only its hand-over and release checks use the specified time. It cannot see when the previous job stops needing the interpolators, so the edge at which both window buffers are released is checked only against its earliest bound, and every release that the bench makes follows an error job, which needs no interpolator. It requires `job_ready` to rise within 16 cycles only when nothing else is in flight. After a core reset it would allow a hand-over on the source-block rule with no window buffer full, which the specification does not, and no run reaches that case. The mixed run puts a stray `window_tag` on any descriptor that does not follow another stray one, except the run's last descriptor on a set that is already current, whose beat 7 would wait for items that never come. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
+- Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, and only its hand-over and release checks use the specified time. It cannot see when the previous job stops needing the interpolators, so the edge at which both window buffers are released is checked only against its earliest bound, and every release that the bench makes follows an error job, which needs no interpolator. It requires `job_ready` to rise within 16 cycles only when nothing else is in flight. After a core reset it would allow a hand-over on the source-block rule with no window buffer full, which the specification does not, and no run reaches that case. The mixed run puts a stray `window_tag` on 8% of descriptors and on half of those after a stray one, and on the run's last descriptor only if it opens a set and follows no stray one, since otherwise its beat 7 would wait for items that never come. The bench does not check the sender's item order. It checks the release of both window buffers only within a window of edges, from the earliest edge that the specification allows to 16 cycles after the previous result is offered. The test of the tag rule checks the bench's own sender check, not the unit. A mutant of `bpr_job` without the `!win_full[new_current]` term of `tag_missed` passes every bench run: with a sender that keeps the Buffers section's duties, no hand-over lands on a buffer that is not full, so no test reaches that term. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
 - CI took 14 to 43 min on clean clones against the 20-minute aim (1,264 s for the landing of `7779cae`). Synthesis and global placement, about 25 minutes, are most of it.
 - The ECO has not started, and its sign-off configuration waits for the B-step limits.
