@@ -100,5 +100,5 @@ Run route-12 was the first `make signoff` from a clean checkout, and later runs 
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
 - Bench weaknesses. In the mutant draw of commit `65c014e`, bit 15 of a level-3 operand in cost engine 1's SATD compressor tree, stuck at 1, survived. No legal residual was found that sets that bit, but no proof was made. The bench's model marks a window buffer full three cycles before the interface specification does, and only its hand-over and release checks use the specified time. It cannot see when the previous job stops needing the interpolators, so the edge at which both window buffers are released is checked only against its earliest bound, and every release that the bench makes follows an error job, which needs no interpolator. It requires `job_ready` to rise within 16 cycles only when nothing else is in flight. After a core reset it would allow a hand-over on the source-block rule with no window buffer full, which the specification does not, and no run reaches that case. The mixed run puts a stray `window_tag` on 8% of descriptors and on half of those after a stray one, and on the run's last descriptor only if it opens a set and follows no stray one, since otherwise its beat 7 would wait for items that never come. The bench does not check the sender's item order. It checks the release of both window buffers only within a window of edges, from the earliest edge that the specification allows to 16 cycles after the previous result is offered. The test of the tag rule checks the bench's own sender check, not the unit. A mutant of `bpr_job` without the `!win_full[new_current]` term of `tag_missed` passes every bench run: with a sender that keeps the Buffers section's duties, no hand-over lands on a buffer that is not full, so no test reaches that term. The four-state reset check runs in Icarus, which drops the RTL's concurrent assertions, and the scan shift is two-state and without delays.
-- CI took 14 to 43 min on clean clones against the 20-minute aim (1,264 s for the landing of `7779cae`). Synthesis and global placement, about 25 minutes, are most of it.
+- CI took 14 to 43 min on clean clones against the 20-minute aim (1,264 s for the landing of `7779cae`, 1,422 s for `cb9f0ac`, about 30 minutes for `.ci/run` on a clean clone of `c5010ee` on this machine). Synthesis and global placement, about 25 minutes, are most of it.
 - The ECO has not started, and its sign-off configuration waits for the B-step limits.
