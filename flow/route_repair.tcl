@@ -399,14 +399,26 @@ if {[dict size $stale] > 0 || $markers > 0} {
          0 2  3   -1 2  3   -2 2  3   -3 2  3   -4 2  3   -5 2  4   -6 2  4
          0 4  4   -1 4  4   -2 4 10   -3 4 10   -4 4 10   -6 4 10
     }
+    # A marker step can stop inside the router. In run route-19 the step at offset -2 stopped 60%
+    # of the way through the die with vector<bool>::_M_fill_insert, at two thread counts. The router
+    # commits its workers batch by batch, so the batches before the stop stand and we go on with the
+    # next step, whose boxes lie elsewhere. The marker count is then the one from before the step.
     set steps 0
+    set stopped 0
     foreach {offset route_factor fixed_factor} $schedule {
         if {[drt::detailed_route_num_drvs] == 0 || $steps >= $::env(GORAL_REPAIR_ROUTE_STEPS)} {
             break
         }
-        drt::step_dr 7 $offset 8 [expr {$route_factor * $shape_cost}] $marker_cost \
-            [expr {$fixed_factor * $shape_cost}] 0.95 0 0
         incr steps
+        if {[catch {drt::step_dr 7 $offset 8 [expr {$route_factor * $shape_cost}] $marker_cost \
+                [expr {$fixed_factor * $shape_cost}] 0.95 0 0} message]} {
+            puts "route_repair: marker step $steps at offset $offset stopped in the router: $message"
+            incr stopped
+            if {$stopped > 3} {
+                error "route_repair: $stopped marker steps stopped in the router"
+            }
+            continue
+        }
         puts "route_repair: [drt::detailed_route_num_drvs] markers after marker step $steps"
     }
     drt::step_end
