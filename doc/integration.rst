@@ -1,7 +1,7 @@
 goral-bpr integration notes
 ===========================
 
-goral-bpr is delivered as one hard block, ``goral_bpr``, placed twice in the chip. Its outline is a rectangle of 346.95 x 249.21 um (core 342.6 x 244.9 um) with the long edge north, set from the synthesized area of commit ``48f3eff`` (run route-18). The search-and-fetch neighbour abuts its north edge. These notes give what the block expects from the chip top and what it hands over. The ports and their behaviour are specified in the interface specification, and the budgets are derived in the specification.
+goral-bpr is delivered as one hard block, ``goral_bpr``, placed twice in the chip. Its outline is a rectangle of 347.65 x 249.75 um (core 343.3 x 245.4 um) with the long edge north, set from the synthesized area of commit ``1e6898d`` (run route-20). The search-and-fetch neighbour abuts its north edge. These notes give what the block expects from the chip top and what it hands over. The ports and their behaviour are specified in the interface specification, and the budgets are derived in the specification.
 
 Pins
 ----

@@ -371,7 +371,7 @@ The outline follows 54% utilization at RTL freeze, counting cells, tap cells and
 - core area (25,620 + 8,700 + 400) / 0.54 = about 64,300 um2
 - at 1.4:1 with the long edge north, width sqrt(64,300 x 1.4) = 300 um and height 300 / 1.4 = 214 um
 
-The RTL was frozen at commit ``d7b6946`` and has changed three times since, by the hand-over repairs of ``cb07da3`` and ``2aa8a37`` and by the sequencer's last-row register in ``48f3eff``. Synthesis maps register arrays word by word since ``4868959`` and keeps state machines in the RTL's encoding since ``48f3eff``. The outline is set from the synthesis of the change set of run route-18. It gives 144,801 cells in Yosys's own count and 19,654 um2 of standard cells, counting each flop as the scan twin that it becomes, which is 2.3 times the estimate above. With the 25,620 um2 of macros, 54% gives a core of 342.6 x 244.9 um (83,907 um2) and a die of 346.95 x 249.21 um, with 2.16 um of margin on each side. At the freeze the same rule gave 141,910 cells, 19,397 um2 and a core of 341.7 x 244.1 um. Each interpolator then spills out of its 48 um channel into the centre strip. Before the tree and its repairs the cells take a little over a third of the row area left between the macros and their 2 um halos (19,654 of about 52,000 um2), which leaves placement and the B-stepping ECO room. Later RTL changes need a reason from a report, a review or a failing test. Four were made since the freeze: the assertion on ``scan_out`` in the top (commit ``8e3c6f9``), for sign-off's gate-level runs on the final netlist, which left the synthesized netlist unchanged, the two hand-over repairs (``cb07da3`` and ``2aa8a37``), for sequences in which one descriptor with a wrong ``window_tag`` hung the unit, which the bench's errors run now holds, and the last-row register (``48f3eff``), whose two constant bits left sign-off's ``rtl`` check unable to pair three of the sequencer's registers.
+The RTL was frozen at commit ``d7b6946`` and has changed four times since, by the hand-over repairs of ``cb07da3`` and ``2aa8a37``, by the sequencer's last-row register in ``48f3eff`` and by the release of both window buffers in ``1e6898d``. Synthesis maps register arrays word by word since ``4868959`` and keeps state machines in the RTL's encoding since ``48f3eff``. The outline is set from the synthesis of ``1e6898d`` (runs route-19 and route-20). It gives 146,088 cells in Yosys's own count and 19,834 um2 of standard cells, counting each flop as the scan twin that it becomes, which is 2.3 times the estimate above. With the 25,620 um2 of macros, 54% gives a core of 343.3 x 245.4 um (84,264 um2) and a die of 347.65 x 249.75 um, with 2.16 um of margin on each side. At the freeze the same rule gave 141,910 cells, 19,397 um2 and a core of 341.7 x 244.1 um. Each interpolator then spills out of its 48 um channel into the centre strip. Before the tree and its repairs the cells take a little over a third of the row area left between the macros and their 2 um halos (19,834 of about 52,000 um2), which leaves placement and the B-stepping ECO room. Later RTL changes need a reason from a report, a review or a failing test. Five were made since the freeze: the assertion on ``scan_out`` in the top (commit ``8e3c6f9``), for sign-off's gate-level runs on the final netlist, which left the synthesized netlist unchanged, the three hand-over repairs (``cb07da3``, ``2aa8a37`` and ``1e6898d``), for sequences in which one descriptor or two in a row with a wrong ``window_tag`` hung the unit or lost good results, which the bench's errors run now holds, and the last-row register (``48f3eff``), whose two constant bits left sign-off's ``rtl`` check unable to pair three of the sequencer's registers.
 
 ::
 

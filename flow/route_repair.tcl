@@ -263,27 +263,75 @@ puts "route_repair: cells $changes"
 # The global router counts every detailed wire as a blockage on top of its own guides, so each changed
 # net found the edges full. Its incremental run had not ended after 67 minutes at 50 rounds, nor after
 # 27 at 3 (run route-5). A net of the first pass keeps its global route, and each of its new or moved
-# pins gets a box on every routing layer out to the nearest guide. A net made by the repairs is short
-# and gets a box over its pins' outline. A box over a long net's pins on every layer left the router
-# no direction to follow (run route-8).
-proc guide_over_pins {net layers margin} {
+# pins gets guides on every routing layer out to the nearest guide. A net made by the repairs gets
+# guides over its pins. A box over a long net's pins on every layer left the router no direction to
+# follow (run route-8).
+# Guides along an L from one point to another, a strip on every routing layer for each leg
+proc guide_path {net layers margin from_x from_y to_x to_y} {
     set die [[ord::get_db_block] getDieArea]
-    set box [$net getTermBBox]
-    set x1 [expr {max([$box xMin] - $margin, [$die xMin])}]
-    set y1 [expr {max([$box yMin] - $margin, [$die yMin])}]
-    set x2 [expr {min([$box xMax] + $margin, [$die xMax])}]
-    set y2 [expr {min([$box yMax] + $margin, [$die yMax])}]
-    $net clearGuides
-    foreach layer $layers {
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    set legs [list \
+        [list [expr {min($from_x, $to_x)}] $from_y [expr {max($from_x, $to_x)}] $from_y] \
+        [list $to_x [expr {min($from_y, $to_y)}] $to_x [expr {max($from_y, $to_y)}]]]
+    foreach leg $legs {
+        lassign $leg x1 y1 x2 y2
+        set rect [odb::new_Rect [expr {max($x1 - $margin, [$die xMin])}] \
+            [expr {max($y1 - $margin, [$die yMin])}] [expr {min($x2 + $margin, [$die xMax])}] \
+            [expr {min($y2 + $margin, [$die yMax])}]]
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer $rect 0
+        }
     }
 }
 
-proc guide_to_pin {net iterm layers margin} {
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# A net whose pins lie within a few gcells gets one box over them. A longer one gets an L from its
+# driver to each load. In run route-20 the router's marker steps stopped in their guide-tiles mode on
+# boxes of up to 114 x 72 um over scan nets that the chain end step had made long.
+proc guide_over_pins {net layers margin} {
     set die [[ord::get_db_block] getDieArea]
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$net getTermBBox]
+    $net clearGuides
+    if {[$box dx] <= 5 * $margin && [$box dy] <= 5 * $margin} {
+        set x1 [expr {max([$box xMin] - $margin, [$die xMin])}]
+        set y1 [expr {max([$box yMin] - $margin, [$die yMin])}]
+        set x2 [expr {min([$box xMax] + $margin, [$die xMax])}]
+        set y2 [expr {min([$box yMax] + $margin, [$die yMax])}]
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+        }
+        return
+    }
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && $driver eq {}} {
+            set driver [box_centre [$iterm getBBox]]
+        } else {
+            lappend loads [box_centre [$iterm getBBox]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && $driver eq {}} {
+            set driver [box_centre [$bterm getBBox]]
+        } else {
+            lappend loads [box_centre [$bterm getBBox]]
+        }
+    }
+    if {$driver eq {}} {
+        set driver [lindex $loads 0]
+        set loads [lrange $loads 1 end]
+    }
+    foreach load $loads {
+        guide_path $net $layers $margin {*}$driver {*}$load
+    }
+}
+
+# A new or moved pin of a first-pass net gets an L out to the nearest point of the net's guides.
+proc guide_to_pin {net iterm layers margin} {
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
     set nearest {}
     set distance inf
     foreach guide [$net getGuides] {
@@ -296,14 +344,7 @@ proc guide_to_pin {net iterm layers margin} {
             set nearest [list $x $y]
         }
     }
-    lassign $nearest x y
-    set x1 [expr {max(min([$pin xMin], $x) - $margin, [$die xMin])}]
-    set y1 [expr {max(min([$pin yMin], $y) - $margin, [$die yMin])}]
-    set x2 [expr {min(max([$pin xMax], $x) + $margin, [$die xMax])}]
-    set y2 [expr {min(max([$pin yMax], $y) + $margin, [$die yMax])}]
-    foreach layer $layers {
-        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    }
+    guide_path $net $layers $margin $pin_x $pin_y {*}$nearest
 }
 
 set guide_margin [expr {2 * $dbu}]
@@ -335,7 +376,7 @@ foreach net_name [dict keys $stale] {
     incr kept
 }
 puts "route_repair: [dict size $stale] nets touched, $destroyed wires destroyed,\
-    $kept kept their global route, $boxed given a box over their pins"
+    $kept kept their global route, $boxed given guides over their pins"
 
 # Pins without an access point
 # Route-7's router pass stopped after 51 minutes on the scan-enable pin of a flop that no repair had
