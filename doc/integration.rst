@@ -80,7 +80,7 @@ Hand-off views
      - ``goral_bpr_slow.lib``, ``goral_bpr_fast.lib``
      - Timing models at the slow (SS) and fast (FF) sign-off corners
 
-``make views`` wrote all of these views, the shift SDC included, for run route-18's database (the layout of commit ``8e5c474``).
+``make views`` wrote all of these views, the shift SDC included, for run route-20's database (the layout of commit ``a5d8269`` with the flow of ``73a5543``). That layout is not signed off.
 
 B-stepping revision
 -------------------

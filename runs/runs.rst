@@ -465,3 +465,30 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      - 0
      - 65 router markers at the stop
      -
+   * - route-20, first attempt
+     - ``a5d8269`` with ``cd6e2ff``
+     - synthesis to the repair stage on a new build machine, every figure equal to route-19's; the repair stage stopped in ``repair_timing -hold`` (signal 11 in ``sta::Search::endpoints``), which the second attempt passed
+     - -4.6 (repair stage, before repair)
+     -
+     - -20.5 (repair stage, before repair)
+     - 0
+     - 0 router markers after detailed routing
+     -
+   * - route-20, second attempt
+     - ``cd6e2ff``
+     - repair stage again: repairs as in route-19, then marker steps 3 to 6 of its router pass each stopped at 60% (``vector<bool>::_M_fill_insert``) in the router's guide-tiles mode
+     - +12.0 (repair stage, estimates)
+     - 0
+     - +10.0 (repair stage, estimates)
+     - 0
+     - 65 router markers at the stops
+     -
+   * - route-20
+     - ``73a5543``
+     - repair stage again with L-shaped guides: its router pass reached 0 markers after marker step 5; setup stage, GDS, views and the whole sign-off (stopped before ``routing``, ``goals`` and the project's own checks reported): ``slack`` passed, hold at FF met; ``electrical`` failed (29 pins over 150 ps, on moved scan chain ends) and ``clocks`` failed (port skew 61.8 ps, clock-pin slew 60.4 ps)
+     - +12.0 (sign-off, SS)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0 router markers
+     -

@@ -2,44 +2,35 @@
 
 goral-bpr is the bi-predictive refinement unit of an interlaced HEVC broadcast encoder, hardened as one block, `goral_bpr`, on ASAP7 at 889 ps (1.125 GHz at SS, 0.63 V, 100 C) with 18 SRAMs. For each job it refines the upstream L0 and L1 vectors of a block of up to 32 x 32 to quarter-sample accuracy over four reference fields, costs the merge candidates, both lists and the bi pair by 8 x 8 Hadamard SATD plus lambda-weighted vector bits, and returns the cheapest mode with its vectors and cost. The chip carries two units for eight 1080i60 channels. A second revision, `goral_bpr_b`, will take the B-stepping hold and transition ECO on the same database.
 
-![Routed layout, cells coloured by unit](runs/route-18.png)
+![Routed layout, cells coloured by unit](runs/route-20.png)
 
-The picture is the final database of run route-18 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
+The picture is the final database of run route-20 (window SRAM columns in grey, L0 interpolator blue, L1 interpolator cyan, cost engines red and orange, sequencer green, scaler purple, job intake brown, decision pink, fill intake olive, register slave black).
 
 ## Status
 
-**The base revision is not signed off.** `make signoff NUM_CORES=13 SIGNOFF_ARGS=--record` at commit `8e5c474`, on the final database of run route-18, gave SIGNOFF FAIL with 25 checks passed and three failed. Two of them stand open in `signoff/pending`:
+**The base revision is not signed off.** The layout of the RTL on main is run route-20: the change set of commits `1e6898d` to `a5d8269` (the job intake's release of both window buffers and the tag rule of two sets) with the flow of `73a5543`, laid out from synthesis on in an empty build folder. `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at commit `73a5543`, on its final database, gave SIGNOFF FAIL on two checks, which stand in `signoff/pending`:
 
-- `slack`: hold at FF misses by 6.4 ps at worst on 8 of 35,036 endpoints, from the L0 interpolator's horizontal filter rows to its history registers, whose clock arrives 105.8 ps later. The repair stage stopped at -7.3 ps on the same endpoint.
-- `clocks`: port skew at SS is 51.3 ps against 44.45 ps (46.7 ps at TT) at `interp_l0/capture_data[86]`, the head of scan chain 3, which the stitch after the tree chose on placement estimates.
+- `electrical`: 29 pins over the 150 ps transition limit at SS (8 at FF), worst 459.2 ps at `scan_out_12_buffer/A`. Every one lies on the six scan chain ends that the repair stage's scan end step moved (chains 11 to 13), whose flops now drive up to 179 um to their port buffers, or on the hold buffers of those nets. The repair stage times the nets that it changed without wires, so its slew repair saw no load on them. This is new in route-20.
+- `clocks`: port skew at 7 of 437 port registers, worst 61.8 ps at SS against 44.45 ps (55.1 ps at TT, 50.7 ps at FF) at the fill port register `fill/in_data[115]`, clocked at 795.6 ps against the core mean of 733.8 ps. The repair stage's scan end step, the second attempt at route-18's 51.3 ps at the head of scan chain 3, judges only chain ends. Clock-pin slew at TT is 60.4 ps against 60 ps on 5 of 15,341 pins under one leaf buffer of the L1 interpolator's prediction gate, which the setup stage had already given its strongest drive.
 
-The third, `gatesim`, failed one of 24 runs (the mixed run of seed 3) on the final netlist alone. The bench drove the port inputs with nonblocking writes at the clock edge, which a zero-delay simulation of a netlist with a clock tree lets the registers take at that same edge. Since `0c1ddb2` the bench drives them 50 ps after the edge, and a `signoff run --only gatesim` with it on route-18's database passed all 24 runs. Of the project's own checks, `check-plan`, `check-cells`, `scan-shift` and `latency` passed, and `reset-x` failed to build, because Icarus does not accept a signal used before its declaration, as `bpr_job` then did. Commit `cc7aa0e` moves that assignment below the declaration, `make reset-x` passes, and a scratch `signoff run --only rtl` proved route-18's final netlist equal to the reordered RTL (7 of 7 items, 15,488 of 15,648 registers and all SRAM inputs proved, no difference in its random runs). A scratch synthesis of the reordered RTL does not give the same netlist file, so the next `make` builds every stage again. The whole sign-off has not run since these two commits.
+Hold at FF, route-18's miss of -6.4 ps, is met: `slack` passed all 36 items, hold included, at SS, TT and FF in both modes. The repair stage's buffers for the hold endpoints that `repair_timing` leaves (`5100bcf`) were the second attempt at it. The project's own checks, which `make signoff` runs after the sign-off command, were stopped before they ran, so `check-plan`, `check-cells`, `scan-shift`, `reset-x` and `latency` have not run on route-20.
 
-Commits `1e6898d` to `a5d8269` form the next change set, whose layout has not reached sign-off. The job intake releases both window buffers only for a set that waits at the fill port ahead of the next job's source block, so that two descriptors in a row with wrong window tags cost only their two results, and a buffer that is not full holds no tag (interface specification, sections Buffers and Job flow control and hand-over). A window set's tag must now differ from those of the two sets before it. The bench adds those sequences and stray tags on consecutive descriptors, and `signoff run --only bench,mutants,coverage` passed at `d79895a` (bench 16 of 16, mutants 30 of 30 and 20 of 20, coverage 98.96% of lines and 98.22% of branches). The flow judges the scan chain ends again on the extracted route, buffers the hold endpoints that the repair stage's `repair_timing` leaves, and keeps the Vt of cells on short hold paths in the setup stage.
-
-Run route-19 laid out this change set from synthesis on. Global and detailed routing came out clean, and the repair stage moved six scan chain ends and ended its repairs at +12.0 ps of setup and +10.0 ps of hold on the flow's estimates, but its router pass stopped in the third marker step with `vector<bool>::_M_fill_insert`, and stopped at the same point again when taken up from the stage's own database at another thread count (`runs/route-19.rst`). The setup stage, the GDS and the whole sign-off of this change set have not run, so every figure below is still route-18's, and so are the two rows of `signoff/pending`.
-
-Run route-18 laid out the change set after route-17 from synthesis on: the job intake's hand-over (`2aa8a37`), the sequencer's last-row register (`48f3eff`) and the clock-tree step for late port clock gates (`8e5c474`). Route-17's layout, which gave SIGNOFF PASS at `b2c7724`, is of the RTL before them. The B-stepping revision has not started, so the job as a whole is not done.
-
-The change set mends
-
-- two ways in which one descriptor with a wrong `window_tag` hung the unit. As the only descriptor meant for its set, it stranded both full window buffers, and on a job of the current set it waited for the other buffer while the next set sat behind later jobs' source blocks. The descriptor after a wrong tag now releases both buffers when its own set can only come after both, and a wrong tag waits only until the next job's source block is in (interface specification, section Job flow control and hand-over).
-- sign-off's `rtl` check, which paired no bit of `seq.select_state`, `merge_left` and `merge_wait`. Two bits of the last-row register `rows_last` always load 1, and Yosys replaced them by the constant, while in the RTL they are registers undefined before the first load, so `merge_wait`'s next state differed. The register now holds only its varying bits, and `rtl` passes on route-18 with no `[[retimed]]` setting: 15,479 of 15,648 registers and all 4,388 SRAM inputs proved, 169 points on its random runs.
+The repair stage's router pass, which stopped in route-19 and in route-20's second attempt, went through with L-shaped guides for long rerouted nets (`73a5543`, `runs/route-20.rst`). Route-17's layout, which gave SIGNOFF PASS at `b2c7724`, is of the RTL before `2aa8a37`, and route-18's (last whole sign-off at `8e5c474`) of the RTL before `1e6898d`. The B-stepping revision has not started, so the job as a whole is not done.
 
 ## Targets and results
 
-The figures are sign-off's and the project's own checks' on the final database of run route-18 (the layout of commit `8e5c474`), from the whole `make signoff` at commit `8e5c474`, unless a row names another run.
+Rows marked route-20 are sign-off's figures on the final database of run route-20 (the layout of `a5d8269` with the flow of `73a5543`), from the whole `make signoff` at commit `73a5543`. Rows marked route-18 are from the whole `make signoff` at commit `8e5c474` on route-18's final database, the layout of the RTL before `1e6898d`, and have not been measured again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | +6.8 ps in `func` at SS (into `interp_l1`'s horizontal filter rows), TNS 0; +151.5 ps at TT, +219.0 ps at FF; `shift` +1.29 ns, worst from `scan_en` to a clock gate | route-18 |
-| Hold, uncertainty 5 ps, at SS and FF | 0 or better | +9.3 ps at SS, +12.8 ps at TT, **-6.4 ps at FF** on 8 endpoints (17.2 ps in all), in both modes; open | route-18 |
-| Max transition | 150 ps | no pin over at any corner, worst 135.3 ps at SS | route-18 |
-| Clock slew and port skew | clock pins 60 ps at TT, port registers 44.45 ps from the mean core arrival | worst clock pin 58.26 ps at TT; **port skew 51.3 ps at SS** and 46.7 ps at TT at the head of scan chain 3 (`interp_l0/capture_data[86]`), 44.3 ps at FF; open; mean core arrival 741.4 ps at SS (568.0 TT, 469.8 FF), ctl 729.9 ps | route-18 |
+| Setup WNS and TNS at SS, routed with OCV | 0 and 0 | +12.0 ps in `func` at SS (at the result port's clock gate enable, `result/port_gate/u_icg/ENA`), TNS 0; +143.8 ps at TT, +211.8 ps at FF; `shift` +961 ps, worst from `scan_en` to a clock gate | route-20 |
+| Hold, uncertainty 5 ps, at SS and FF | 0 or better | +15.3 ps at SS, +17.5 ps at TT, +8.8 ps at FF (`seq/half_done[1]`), in both modes | route-20 |
+| Max transition | 150 ps | **29 pins over at SS**, 13 at TT, 8 at FF, worst 459.2 ps at `scan_out_12_buffer/A`, all on the six scan chain ends that the repair stage moved; open | route-20 |
+| Clock slew and port skew | clock pins 60 ps at TT, port registers 44.45 ps from the mean core arrival | **worst clock pin 60.4 ps at TT** (5 pins over); **port skew 61.8 ps at SS** at `fill/in_data[115]` (7 of 437 port registers over), 55.1 ps at TT, 50.7 ps at FF; open; mean core arrival 733.8 ps at SS (562.7 TT, 465.7 FF) | route-20 |
 | SLVT share of cells | 32% at most | 27.66% (48,285 of 174,577), `make check-cells` | route-18 |
 | Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 136,322 logic cells after synthesis (sign-off's `size` check, buffers and ties aside; 144,783 in all), 174,577 placed with the tree, repairs, taps and fill | route-18 |
 | Utilization at RTL freeze | 54% | 54.9% after global placement (`make check-plan`); core 342.6 x 244.9 um, die 346.95 x 249.21 um | route-18 |
-| Global routing overflow | 0 | 0 (M2 41.53% used, the busiest), then no router marker after detailed routing and the repair stage | route-18 |
+| Global routing overflow | 0 | 0 (M2 42.06% used, the busiest), then no router marker after detailed routing and after the repair stage's router pass | route-20 |
 | Routing, DRC and LVS | clean | sign-off's `routing` (0 opens, shorts or rule violations), `drc` (clean in the judged rules, on the 175 windows that it draws) and `lvs` pass (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | route-18 |
 | Cycles per 32 x 32 job, normalized to a row width of 8 | 3,150 | 2,855 (workload), 2,848 (every vector at a fractional vertical phase) | bench, sign-off's `goals` |
 | Job's last beat to first window read | 9 cycles | maximum 8 (mean 7.08 in the workload), `make latency`; also asserted in every bench run | bench |
@@ -49,7 +40,7 @@ The figures are sign-off's and the project's own checks' on the final database o
 | Hold-buffer share of cell area (judged on the ECO) | 10% | 3.94% (12,203 cells, 903.0 of 22,896.7 um2) | route-18 |
 | ECO: added and moved cells | 5%, 10% | ECO not started | |
 
-In the same whole sign-off run the bench passed 16 of 16 runs on the RTL, `mutants` caught 30 of 30 and 20 of 20, `coverage` reached 98.96% of lines and 98.22% of branches, `equiv` proved the final netlist equal to the synthesized one, `rtl` proved it equal to the RTL (169 compare points on its random runs), and `gatesim` passed 23 of 24 runs (all 12 on the synthesized netlist). `make check-plan`, `make check-cells`, `make scan-shift` (all 16 chains of the final netlist) and `make latency` passed, and `make reset-x` failed to build (see Status) and passes since `cc7aa0e`. Earlier whole runs, with their findings, are in `runs/`, with the table of runs in `runs/runs.rst`.
+In route-20's whole sign-off `bench` passed 16 of 16 runs on the RTL (the hand-over sequences of `d79895a` among them), `mutants` 2 of 2 items, `coverage` 3 of 3, `equiv` 6 of 6 (the final netlist equal to the synthesized one), `rtl` 7 of 7 (the final netlist equal to the RTL), `gatesim` 24 of 24 runs, and `lvs`, `drc`, `crossings`, `power`, `macros`, `placement`, `grid`, `parasitics` and `corners` passed. Earlier whole runs, with their findings, are in `runs/`, with the table of runs in `runs/runs.rst`.
 
 ## Using it
 
@@ -73,7 +64,7 @@ It runs `signoff run signoff/goral_bpr.toml --only lock,design,bench,mutants,cov
 
 A stage reruns when the content of its inputs or of the flow variables that it reads changes (`scripts/stage_stamp.py`), never on a date. The project's own checks are `check-plan` (utilization, the outline, keep-outs, pin sides and the north pin order, macro columns and orientation, scan chains, routing layers and feed points, on the placed database), `check-cells` (SLVT share and hold-buffer share), `scan-shift` (a shift through all 16 chains of the final netlist), `reset-x` (a four-state Icarus run in which no control output may be unknown after reset) and `latency` (the two latency bounds as maxima over every bench run). Each has a `-fault` target that builds a bad input and expects the check to fail.
 
-Run route-12 was the first `make signoff` from a clean checkout, and later runs went on from the stamps of a build folder. Run route-19 built every stage from synthesis to the repair stage in route-18's folder, and its repair stage was taken up once outside the Makefile from its own database (`runs/route-19.rst`). Run route-16 rebuilt every stage from an empty one. Run route-18 rebuilt every stage from synthesis on in route-16's folder, because the RTL changed, and its stages up to the repair stage were taken over by `make adopt` as built from the current inputs, once after a comment in `flow/synth.tcl` changed and once after the repair stage ran outside the Makefile's loop (`runs/route-18.rst`). `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
+Run route-20 built every stage in an empty build folder on a new machine, with `make route`, `make finish` and `make signoff` at twelve and fourteen threads, and its figures up to the repair stage equal route-19's, which was built in route-18's folder (`runs/route-20.rst`). Runs route-12 and route-16 also started from empty folders. `make signoff SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 ## Layout
 
@@ -90,12 +81,11 @@ Run route-12 was the first `make signoff` from a clean checkout, and later runs 
 
 ## Open items
 
-- Hold at FF and port skew, the two rows of `signoff/pending` (Status), from route-18. The repair stage's new steps (`5100bcf`) are the second attempt at both, and route-19 stopped before sign-off could judge them.
-- Route-19's repair stage stops in the router's third marker step with `vector<bool>::_M_fill_insert`, from the same database at twelve and eleven threads, with 65 markers left. The cause is not known. The stage's database before its router pass is kept in the build folder, not in the repository.
-- No layout of the current RTL (`1e6898d`) has been signed off, and the whole sign-off has not run since route-18 (`8e5c474`).
+- The three rows of `signoff/pending` (Status), from route-20. Port skew has now missed twice (route-18, route-20), and the transition and clock-pin slew misses are new. Hold at FF, which route-18 missed, is met. A mend of the transition miss has to time the nets of moved scan chain ends on estimates, or buffer them by length, before the repair stage's slew repair.
+- The repair stage's router pass stopped in every marker step of its guide-tiles mode on the layouts of route-19 and route-20 with `vector<bool>::_M_fill_insert`, while long rerouted nets had one box over their pins on every layer (up to 114 x 72 um). With L-shaped guides for them (`73a5543`) it went through, but the cause inside the router was read from the log and the database, not proven. The repair stage's first attempt in route-20 stopped with signal 11 inside `repair_timing -hold` and the second passed that point with the same figures, and the second attempt in route-18 stopped with a Tcl error (Invalid method), so the stage can stop without a cause that its inputs show (`runs/route-20.rst`, `runs/route-18.rst`).
+- No layout of the current RTL (`1e6898d`) has been signed off. The project's own checks have not run on route-20, and the rows of the targets table marked route-18 were not measured again.
 - The `rtl` check rests on its 64 random runs of 20,000 cycles, not on a proof, for 169 compare points (filter row bits, Hadamard row coefficients, high cost bits of the decision unit).
 - The clock-tree step for late port clock gates (`8e5c474`) changed nothing in route-18, where no port gate was late. It was seen to work only on the tree of route-18's first attempt, in a scratch session. The tree's latest leaves, under the fill unit's window-data gate, reached 923.5 ps at SS on placement estimates against a balance target of 788.8 ps.
-- The repair stage's second attempt in route-18 stopped with a Tcl error (Invalid method) after its repairs, and the third went through, so the cause is not known (`runs/route-18.rst`).
 - Size. Synthesis gives 144,783 cells (136,322 logic cells by sign-off's `size` check) against about 50,000 planned (route-18; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
 - SRAM power and IR drop rest on the SRAM views, which are not characterized, plus the sheet's 3.5 and 2 mW, and on the 25 um feed pitch that the integration notes assume, so IR drop and power are estimates.
 - The older latency check in `bpr_seq` counts from the job start and lets 10 cycles pass, while the assertion in `goral_bpr` holds the bound of 9 from the port transfer. It stays, because removing its flops changes how Yosys maps five modules, and the change set of `cb07da3` carries the hand-over repair alone.
