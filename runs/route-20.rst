@@ -93,7 +93,7 @@ Five of those pins are over the specification's 60 ps by the flow's own reading 
 Sign-off
 --------
 
-``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``73a5543``, with an empty pending list, ran the whole sign-off on the final database, and ``make views NUM_CORES=1`` wrote every hand-off view beside it. Hold at FF, route-18's miss, is met: ``slack`` passed all 36 items. The transition limit, met on route-18, failed::
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` at ``73a5543``, with an empty pending list, ran the whole sign-off on the final database in 68 minutes, and ``make views NUM_CORES=1`` wrote every hand-off view beside it. It gave ``SIGNOFF FAIL goral_bpr (not signed off): 26 passed; failed: clocks, electrical``, with ``routing`` (6 of 6), ``ir``, ``drc``, ``lvs``, ``gatesim`` (24 of 24) and ``rtl`` (7 of 7) among the passes, and wrote its 15 figures to ``runs/signoff.csv``. Hold at FF, route-18's miss, is met: ``slack`` passed all 36 items. The transition limit, met on route-18, failed::
 
     PASS  gatesim      24 of 24 items passed, 1101 s
     FAIL  electrical   7 of 13 items passed, 1896 s
@@ -140,7 +140,7 @@ Setup and hold, from sign-off's reports:
 Not run, and still open
 -----------------------
 
-- The sign-off run's last checks (``routing``, ``goals`` and the project-level checks) and the project's own checks that ``make signoff`` runs after it (``check-plan``, ``check-cells``, ``scan-shift``, ``reset-x``, ``latency``) were stopped before they reported, so the run record holds no verdict line and ``runs/signoff.csv`` has no row from it. Routing is judged here only by the router's own count (0 markers) and ``check_antennas``.
+- The project's own checks that ``make signoff`` runs after the sign-off command (``check-plan``, ``check-cells``, ``scan-shift``, ``reset-x``, ``latency``) were stopped before all of them reported, so none is counted as run on this database.
 - The transition miss, the port skew at the fill port registers and the clock-pin slew under one leaf buffer, in ``signoff/pending``.
 - The cause inside the router of the stops in its guide-tiles mode, and of the signal 11 in ``repair_timing -hold``, was not found.
 - ``make views`` wrote every view of this database, and no check read them back.

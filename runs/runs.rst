@@ -485,7 +485,7 @@ Every run that decided something, with its record. WNS, TNS and hold are at SS f
      -
    * - route-20
      - ``73a5543``
-     - repair stage again with L-shaped guides: its router pass reached 0 markers after marker step 5; setup stage, GDS, views and the whole sign-off (stopped before ``routing``, ``goals`` and the project's own checks reported): ``slack`` passed, hold at FF met; ``electrical`` failed (29 pins over 150 ps, on moved scan chain ends) and ``clocks`` failed (port skew 61.8 ps, clock-pin slew 60.4 ps)
+     - repair stage again with L-shaped guides: its router pass reached 0 markers after marker step 5; setup stage, GDS, views and the whole sign-off, SIGNOFF FAIL with 26 passed (the project's own checks after it did not all report): ``slack`` passed, hold at FF met; ``electrical`` failed (29 pins over 150 ps, on moved scan chain ends) and ``clocks`` failed (port skew 61.8 ps, clock-pin slew 60.4 ps)
      - +12.0 (sign-off, SS)
      - 0
      - +8.8 (sign-off, FF)
