@@ -140,7 +140,7 @@ Setup and hold, from sign-off's reports:
 Not run, and still open
 -----------------------
 
-- The project's own checks that ``make signoff`` runs after the sign-off command (``check-plan``, ``check-cells``, ``scan-shift``, ``reset-x``, ``latency``) were stopped before all of them reported, so none is counted as run on this database.
+- Of the project's own checks that ``make signoff`` runs after the sign-off command, ``check-plan`` (utilization 54.8%, all items passed) and ``check-cells`` (SLVT 28.28%, hold buffers 3.58% of cell area) passed, and ``scan-shift``, ``reset-x`` and ``latency`` were stopped before they reported, so those three are not counted as run on this database.
 - The transition miss, the port skew at the fill port registers and the clock-pin slew under one leaf buffer, in ``signoff/pending``.
 - The cause inside the router of the stops in its guide-tiles mode, and of the signal 11 in ``repair_timing -hold``, was not found.
 - ``make views`` wrote every view of this database, and no check read them back.

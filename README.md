@@ -13,7 +13,7 @@ The picture is the final database of run route-20 (window SRAM columns in grey, 
 - `electrical`: 29 pins over the 150 ps transition limit at SS (8 at FF), worst 459.2 ps at `scan_out_12_buffer/A`. Every one lies on the six scan chain ends that the repair stage's scan end step moved (chains 11 to 13), whose flops now drive up to 179 um to their port buffers, or on the hold buffers of those nets. The repair stage times the nets that it changed without wires, so its slew repair saw no load on them. This is new in route-20.
 - `clocks`: port skew at 7 of 437 port registers, worst 61.8 ps at SS against 44.45 ps (55.1 ps at TT, 50.7 ps at FF) at the fill port register `fill/in_data[115]`, clocked at 795.6 ps against the core mean of 733.8 ps. The repair stage's scan end step, the second attempt at route-18's 51.3 ps at the head of scan chain 3, judges only chain ends. Clock-pin slew at TT is 60.4 ps against 60 ps on 5 of 15,341 pins under one leaf buffer of the L1 interpolator's prediction gate, which the setup stage had already given its strongest drive.
 
-Hold at FF, route-18's miss of -6.4 ps, is met: `slack` passed all 36 items, hold included, at SS, TT and FF in both modes. The repair stage's buffers for the hold endpoints that `repair_timing` leaves (`5100bcf`) were the second attempt at it. The project's own checks, which `make signoff` runs after the sign-off command, were stopped before all of them reported, so `check-plan`, `check-cells`, `scan-shift`, `reset-x` and `latency` are not counted as run on route-20.
+Hold at FF, route-18's miss of -6.4 ps, is met: `slack` passed all 36 items, hold included, at SS, TT and FF in both modes. The repair stage's buffers for the hold endpoints that `repair_timing` leaves (`5100bcf`) were the second attempt at it. The project's own checks, which `make signoff` runs after the sign-off command, ran in turn after it: `check-plan` and `check-cells` passed, and `scan-shift`, `reset-x` and `latency` were stopped before they reported, so those three are not counted as run on route-20.
 
 The repair stage's router pass, which stopped in route-19 and in route-20's second attempt, went through with L-shaped guides for long rerouted nets (`73a5543`, `runs/route-20.rst`). Route-17's layout, which gave SIGNOFF PASS at `b2c7724`, is of the RTL before `2aa8a37`, and route-18's (last whole sign-off at `8e5c474`) of the RTL before `1e6898d`. The B-stepping revision has not started, so the job as a whole is not done.
 
@@ -27,9 +27,9 @@ Rows marked route-20 are sign-off's figures on the final database of run route-2
 | Hold, uncertainty 5 ps, at SS and FF | 0 or better | +15.3 ps at SS, +17.5 ps at TT, +8.8 ps at FF (`seq/half_done[1]`), in both modes | route-20 |
 | Max transition | 150 ps | **29 pins over at SS**, 13 at TT, 8 at FF, worst 459.2 ps at `scan_out_12_buffer/A`, all on the six scan chain ends that the repair stage moved; open | route-20 |
 | Clock slew and port skew | clock pins 60 ps at TT, port registers 44.45 ps from the mean core arrival | **worst clock pin 60.4 ps at TT** (5 pins over); **port skew 61.8 ps at SS** at `fill/in_data[115]` (7 of 437 port registers over), 55.1 ps at TT, 50.7 ps at FF; open; mean core arrival 733.8 ps at SS (562.7 TT, 465.7 FF) | route-20 |
-| SLVT share of cells | 32% at most | 27.66% (48,285 of 174,577), `make check-cells` | route-18 |
+| SLVT share of cells | 32% at most | 28.28% (49,524 of 175,137), `make check-cells` | route-20 |
 | Cells (about 50,000 planned; the sign-off ceiling is 1.5 x 100,000 in synthesis) | 150,000 | 137,512 logic cells after synthesis (sign-off's `size` check, buffers and ties aside; 146,070 in all), 175,137 placed with the tree, repairs, taps and fill | route-20 |
-| Utilization at RTL freeze | 54% | 54.9% after global placement (`make check-plan`); core 342.6 x 244.9 um, die 346.95 x 249.21 um | route-18 |
+| Utilization at RTL freeze | 54% | 54.8% after global placement (`make check-plan`, all items passed); core 343.3 x 245.4 um, die 347.65 x 249.75 um | route-20 |
 | Global routing overflow | 0 | 0 (M2 42.06% used, the busiest), then no router marker after detailed routing and after the repair stage's router pass | route-20 |
 | Routing, DRC and LVS | clean | sign-off's `routing` (6 of 6 items: no opens, shorts or rule violations), `drc` (clean in the judged rules) and `lvs` pass (the kit has no LVS deck, so sign-off traces metal and vias to the cells' pins) | route-20 |
 | Cycles per 32 x 32 job, normalized to a row width of 8 | 3,150 | 2,855 (workload), 2,848 (every vector at a fractional vertical phase) | bench, sign-off's `goals` |
@@ -37,7 +37,7 @@ Rows marked route-20 are sign-off's figures on the final database of run route-2
 | Last predicted row to next centre | 11 cycles | maximum 10 in every run, `make latency` | bench |
 | Static IR drop per rail | 2% | sign-off's `ir` check passed on route-20 (both rails); the figures last read are route-18's, VDD 1.30% and VSS 1.79% (11.3 mV); SRAM power is an estimate | route-20, route-18 |
 | Power at SS on the workload | | 185.3 mW, 117.5 mW of it the SRAMs', each counted at its view's power plus the sheet's 3.5 or 2 mW; an estimate, since the SRAM views are not characterized | route-20 |
-| Hold-buffer share of cell area (judged on the ECO) | 10% | 3.94% (12,203 cells, 903.0 of 22,896.7 um2) | route-18 |
+| Hold-buffer share of cell area (judged on the ECO) | 10% | 3.58% (11,133 cells, 824.5 of 23,003.5 um2), `make check-cells` | route-20 |
 | ECO: added and moved cells | 5%, 10% | ECO not started | |
 
 In route-20's whole sign-off `bench` passed 16 of 16 runs on the RTL (the hand-over sequences of `d79895a` among them), `mutants` 2 of 2 items, `coverage` 3 of 3, `equiv` 6 of 6 (the final netlist equal to the synthesized one), `rtl` 7 of 7 (the final netlist equal to the RTL), `gatesim` 24 of 24 runs, and `lvs`, `drc`, `crossings`, `power`, `macros`, `placement`, `grid`, `parasitics`, `corners`, `routing` (no opens, shorts or rule violations), `ir` and `goals` passed. Earlier whole runs, with their findings, are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -83,7 +83,7 @@ Run route-20 built every stage in an empty build folder on a new machine, with `
 
 - The three rows of `signoff/pending` (Status), from route-20. Port skew has now missed twice (route-18, route-20), and the transition and clock-pin slew misses are new. Hold at FF, which route-18 missed, is met. A mend of the transition miss has to time the nets of moved scan chain ends on estimates, or buffer them by length, before the repair stage's slew repair.
 - The repair stage's router pass stopped in every marker step of its guide-tiles mode on the layouts of route-19 and route-20 with `vector<bool>::_M_fill_insert`, while long rerouted nets had one box over their pins on every layer (up to 114 x 72 um). With L-shaped guides for them (`73a5543`) it went through, but the cause inside the router was read from the log and the database, not proven. The repair stage's first attempt in route-20 stopped with signal 11 inside `repair_timing -hold` and the second passed that point with the same figures, and the second attempt in route-18 stopped with a Tcl error (Invalid method), so the stage can stop without a cause that its inputs show (`runs/route-20.rst`, `runs/route-18.rst`).
-- No layout of the current RTL (`1e6898d`) has been signed off. The project's own checks did not all report on route-20, and the rows of the targets table marked route-18 were not measured again.
+- No layout of the current RTL (`1e6898d`) has been signed off. Of the project's own checks only `check-plan` and `check-cells` reported on route-20 (both passed), and the rows of the targets table marked route-18 were not measured again.
 - The `rtl` check rests on its 64 random runs of 20,000 cycles, not on a proof, for 169 compare points (filter row bits, Hadamard row coefficients, high cost bits of the decision unit).
 - The clock-tree step for late port clock gates (`8e5c474`) changed nothing in route-18, where no port gate was late. It was seen to work only on the tree of route-18's first attempt, in a scratch session. The tree's latest leaves, under the fill unit's window-data gate, reached 923.5 ps at SS on placement estimates against a balance target of 788.8 ps.
 - Size. Synthesis gives 144,783 cells (136,322 logic cells by sign-off's `size` check) against about 50,000 planned (route-18; 141,909 at the freeze, route-3). The interpolators (about 32,000 cells each) and cost engines (about 23,500 each) carry 81% of it. A row width of 4 would come nearer 50,000 by the design review's row-width rule (R7), but the cost engine takes a whole 8-sample tile row a cycle and has no width-4 form.
